@@ -1,0 +1,585 @@
+==========================================
+Vetiver-TST receive skew tracker: the plan
+==========================================
+
+Vetiver-TST measures the timing skew between the eight tributaries of a
+dual-carrier coherent receiver and steers one fractional-delay interpolator for
+each tributary. A tributary is the in-phase or quadrature rail of one
+polarization of one carrier. Each lane takes a block of 128 samples from its
+tributary, computes the block's real spectrum, forms the power of every bin and
+the Godard clock-tone product, and takes the phase of the summed tone with a
+CORDIC. The top subtracts each carrier's mean tone phase from the phases of its
+four lanes, so only the skew between tributaries remains. Each lane's
+second-order loop turns its error into a 16-bit interpolator phase, which the
+top looks up in a tap-set table and drives north to the main datapath.
+Firmware reads accumulated spectra and loads the tap-set tables over AXI4-Lite.
+
+Ports and registers are in the interface description (doc/interface.rst). This
+document states the behaviour, the arithmetic and the physical plan.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+   * - partition
+     - ``skew_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - about 30,000
+   * - top
+     - ``skew_tracker``
+     - one
+     - about 28,000, plus 14 SRAMs
+
+Lanes 0 to 3 serve carrier A (X-I, X-Q, Y-I, Y-Q), lanes 4 to 7 carrier B in
+the same order. ``skew_lane`` is hardened once and placed eight times. Its
+parameter ``BUTTERFLIES`` (1 to 4) sets the number of butterfly units.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ps)
+     - setup / hold uncertainty (ps)
+     - used for
+   * - ``clk_core``
+     - port ``clk_core``
+     - 675.7
+     - 20 / 10
+     - sample capture, clock generator
+   * - ``clk_half``
+     - root gates, divide by 2
+     - 1351.4
+     - 40.5 / 10
+     - transform, post-pass, CORDIC, accumulators, tap-set SRAMs, register port
+   * - ``clk_quarter``
+     - root gates, divide by 4
+     - 2702.8
+     - 81 / 10
+     - loop filters, combiner, state recovery, tap-set output
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 5000
+     - 150 / 10
+     - scan shift only
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 and only ``scan_clk`` is defined.
+
+Clock generation
+----------------
+
+The root net is ``clk_core`` after the test multiplexer, which selects
+``scan_clk`` while ``test_mode`` is 1. The root drives identical integrated
+clock gates for all three clocks. No register sits on the root net.
+
+A two-bit phase counter ``phase`` counts 0, 1, 2, 3 on every ``clk_core`` edge.
+It is clocked by the top's own ``clk_core`` gate, which never closes. The gate
+enables are registered copies of the counter's decode, so every gate sees its
+enable change just after a ``clk_core`` edge and about one period before the
+edge that it lets through.
+
+- A ``clk_half`` gate passes the ``clk_core`` edges that end a cycle in which
+  ``phase`` is 1 or 3.
+- A ``clk_quarter`` gate passes the ``clk_core`` edges that end a cycle in which
+  ``phase`` is 3.
+- A ``clk_core`` gate passes every edge.
+
+Every rising edge of ``clk_quarter`` is therefore also a rising edge of
+``clk_half`` and ``clk_core``. The divided clocks are pulses one ``clk_core``
+half-period wide, and every register uses the rising edge only. The output
+``divider_phase`` carries ``phase`` from a register clocked by the top's
+``clk_core`` gate, so a neighbour can tell which ``clk_core`` edges are
+``clk_half`` and ``clk_quarter`` edges: after an edge at which
+``divider_phase`` becomes 0, the next ``clk_core`` edge is not a divided edge,
+and so on as in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``divider_phase`` after a ``clk_core`` edge
+     - the next ``clk_core`` edge is also an edge of
+   * - 0
+     - nothing else
+   * - 1
+     - ``clk_half``
+   * - 2
+     - nothing else
+   * - 3
+     - ``clk_half`` and ``clk_quarter``
+
+The counter is loaded with 3 in the first ``clk_core`` cycle in which both
+``rst_n`` and ``s_axi_aresetn`` are seen asserted, and counts in every other
+cycle. A reset therefore never changes the period of a divided clock, and the
+register port keeps its clock through a datapath reset. Before that first
+joint reset the counter is unknown.
+
+There are nine gate sites: one above each lane, holding that lane's three gates,
+and one for the top's own logic. A lane's gates are open while the lane runs,
+while it has not yet reported idle, and while its domain is in reset. A gate
+enable can stop a clock but never moves its phase, so a lane restarts in phase.
+
+Resets
+------
+
+``rst_n`` resets the datapath: the lanes, the accumulators, the combiners, the
+tap-set lookups, state recovery and the block timer. ``s_axi_aresetn`` resets
+the register port and the register file. Both are asynchronous inputs. Each
+passes through a two-stage synchronizer in every domain that it resets, with
+asynchronous assertion and synchronous release. Every other register resets
+synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - what it leaves alone
+   * - ``rst_n`` alone
+     - 32 ``clk_core`` cycles
+     - every datapath register, the saved-state counts, the accumulator bank
+       state, every lane's loop state and ``interp_phase`` (to 0)
+     - the register file, the register port, the phase counter, SRAM contents
+   * - ``s_axi_aresetn`` alone
+     - 32 ``clk_core`` cycles
+     - the register port and every register of the register file, so every
+       lane's run bit clears and the lanes stop at their next block boundary
+     - the datapath state, the phase counter, SRAM contents
+   * - both
+     - 32 ``clk_core`` cycles
+     - all of the above, and the phase counter is loaded once
+     -
+
+The 32 cycles cover the assertion reaching every domain through its
+synchronizer, at least two edges of ``clk_quarter`` with the reset active, and
+the deepest pipeline (the combiner, four ``clk_quarter`` stages). While
+``rst_n`` is asserted, and until its synchronized release has reached
+``clk_half``, the register port answers every access to a datapath resource
+(accumulator, tap-set and state SRAMs, the lane status registers) with SLVERR
+and no effect. While ``s_axi_aresetn`` is asserted, and for two ``clk_half``
+cycles after its release, the register port holds ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` low.
+
+Lane
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - capture
+     - ``lane_capture``
+     - ``clk_core``
+     - takes 128 samples in 8 cycles into a buffer and hands the block to
+       ``clk_half``
+   * - transform
+     - ``lane_transform``
+     - ``clk_half``
+     - in-place 128-point real FFT in flops on ``BUTTERFLIES`` shared
+       ``lane_butterfly`` units
+   * - post-pass
+     - ``lane_postpass``
+     - ``clk_half``
+     - each bin's power and tone product, one bin a cycle, and the tone sum
+   * - CORDIC
+     - ``lane_cordic``
+     - ``clk_half``
+     - phase and presence of the summed tone
+   * - loop filter
+     - ``lane_loop_filter``
+     - ``clk_quarter``
+     - second-order loop, interpolator phase, lock flag, state save and load
+
+Block alignment
+---------------
+
+The top's block timer pulses ``cfg_capture`` for one ``clk_half`` cycle every
+``BLOCK_PERIOD`` cycles (reset value 200), to all eight lanes at once. A lane
+that runs and whose capture buffer is empty arms on that pulse. Lanes that
+start on the same pulse are identical and finish on the same cycle, so the four
+lanes of a carrier deliver their tone phases together and the combiner issues
+one set of errors per pulse. A lane that is still busy with the previous block
+when the pulse comes skips that pulse and does not capture.
+
+Capture
+-------
+
+A sample word is 16 signed 8-bit samples (two's complement). Sample ``j`` of a
+word is ``sample_data[8j+7:8j]``, and ``j`` = 0 is the earliest. Once armed,
+the capture unit starts at the first ``clk_core`` cycle in which
+``sample_valid`` is 1, and takes that word and the next seven words for which
+``sample_valid`` is 1. The block is x[0] to x[127] in arrival order. Words with
+``sample_valid`` at 0 are skipped. Samples that arrive while the unit is not
+armed are not captured.
+
+The full buffer is handed to ``clk_half``. The transform loads it in one cycle
+as soon as it is idle, and the buffer is then free.
+
+Transform
+---------
+
+The 128-point real spectrum is computed as a 64-point complex FFT of
+z[n] = x[2n] + j x[2n+1] followed by a split pass. Every datum is a pair of
+16-bit signed integers. The 64 data registers ``d[0]`` to ``d[63]`` are loaded
+in bit-reversed order, ``d[rev6(n)] = z[n]``, with the samples sign-extended.
+
+FFT stages. Stage s, for s = 0 to 5, has span h = 2^s and 32 butterflies. A
+butterfly takes the registers a and b = a + h, where bit s of a is 0, with the
+twiddle W = W64^(e), e = (a mod h) * 32 / h, and W64^e = cos(2 pi e / 64) -
+j sin(2 pi e / 64). Twiddles are 16-bit signed with 14 fraction bits::
+
+   Wr = round(16384 * cos(2 pi e / 64))
+   Wi = round(-16384 * sin(2 pi e / 64))
+   tr = (Br*Wr - Bi*Wi + 8192) >>> 14
+   ti = (Br*Wi + Bi*Wr + 8192) >>> 14
+   A' = (Ar + tr, Ai + ti)
+   B' = (Ar - tr, Ai - ti)
+
+Products and sums are exact before the shift, and ``>>>`` is an arithmetic
+shift (floor). ``round`` rounds half away from zero. Results are kept in 16
+bits. For 8-bit inputs the magnitude after six stages is at most
+64 * 128 * sqrt(2) = 11,585, so no stage overflows. After stage 5, ``d[k]`` holds
+Z[k] in natural order.
+
+Split pass. For k = 0 to 32, with m = (64 - k) mod 64, A = d[k] and C = d[m]::
+
+   Er = Ar + Cr      Ei = Ai - Ci
+   Or = Ar - Cr      Oi = Ai + Ci
+   Sc = round(16384 * cos(2 pi k / 128))
+   Ss = round(16384 * sin(2 pi k / 128))
+   P  = (Oi*Sc - Or*Ss + 8192) >>> 14
+   Q  = (Or*Sc + Oi*Ss + 8192) >>> 14
+   Xr[k]    = (Er + P) >>> 1      Xi[k]    = (Ei - Q) >>> 1
+   Xr[64-k] = (Er - P) >>> 1      Xi[64-k] = (-Ei - Q) >>> 1
+
+E and O fit in 16 bits (each is at most 2 * 11,585 in magnitude). The results
+are written back in place: X[k] to ``d[k]`` and X[64-k] to ``d[m]``. For k = 0
+both results are real, and ``d[0]`` takes (X[0], X[64]), the real part of X[0]
+in its real half and the real part of X[64] in its imaginary half. For k = 32
+the two results are the same bin and either write gives the same value.
+
+Post-pass
+---------
+
+For each bin m = 0 to 63, one bin a ``clk_half`` cycle in order, with
+A = X[m] and B = X[64 - m] (for m = 0, A = (d[0].re, 0) and B = (d[0].im, 0))::
+
+   power   = Ar*Ar + Ai*Ai                (unsigned, exact)
+   tone_re = Ar*Br - Ai*Bi                (signed, exact)
+   tone_im = Ar*Bi + Ai*Br
+   bin_power   = min(power >> 13, 65535)
+   bin_tone_re = clamp(tone_re >>> 13, -32768, 32767)
+   bin_tone_im = clamp(tone_im >>> 13, -32768, 32767)
+
+B is X[64 - m], the bin one symbol rate (64 bins, at two samples a symbol)
+above m folded by the symmetry of a real spectrum, so the tone product
+X[m] conj(X[m + 64]) equals X[m] X[64 - m]. Each bin leaves the lane on the
+``bin_`` port in the cycle after it is formed. The tone sum is the exact sum of
+tone_re and tone_im over the 64 bins, in 40-bit signed registers.
+
+A rotation of the block by an even number of samples leaves every power and
+every tone product unchanged, because the product of X[m] and X[64-m] turns by
+64 times the rotation. A block that repeats every 128 samples therefore gives
+the same bins wherever the capture starts on a word.
+
+CORDIC
+------
+
+The CORDIC takes the tone sum (x0, y0) = (sum of tone_re, sum of tone_im) in
+40-bit signed arithmetic, one iteration a ``clk_half`` cycle::
+
+   if x0 < 0 and y0 >= 0:  (x, y, ph) = (y0, -x0, 16384)
+   if x0 < 0 and y0 < 0:   (x, y, ph) = (-y0, x0, -16384)
+   otherwise:              (x, y, ph) = (x0, y0, 0)
+   for i = 0 to 15:
+       if y >= 0: (x, y, ph) = (x + (y >>> i), y - (x >>> i), ph + T[i])
+       else:      (x, y, ph) = (x - (y >>> i), y + (x >>> i), ph - T[i])
+   tone_phase = ph mod 65536
+
+T[i] = round(65536 * atan(2^-i) / (2 pi)), so T[0] = 8192. A phase of 65,536
+is one turn. The tone is present when max(|x0|, |y0|) >>> 18 is at least
+``cfg_tone_threshold``. Phase and presence go to ``clk_quarter`` and leave on
+the ``tone_`` port with a one-cycle ``tone_valid``.
+
+Loop filter
+-----------
+
+The loop keeps an integral I (32-bit signed, 16 fraction bits, saturating) and a
+phase P (32-bit, 16 fraction bits, wrapping). On ``error_valid`` with error e
+(20-bit signed)::
+
+   I' = sat32(I + (e << (16 - ki_shift)))
+   P' = (P + (e << (16 - kp_shift)) + I') mod 2^32
+   interp_phase = P'[31:16]
+
+with ``kp_shift`` and ``ki_shift`` from ``cfg_loop_gain`` (0 to 15). Only
+``interp_phase`` is truncated. ``interp_valid`` pulses in the cycle that
+``interp_phase`` takes the new value. With the same gains in every lane and
+errors that sum to zero, the sum of a carrier's I is constant and its sum of P
+changes only by that sum, so the carrier's common delay cannot drift.
+
+The lane is locked after an update in which the tone was present and
+|e| <= ``cfg_lock_threshold``. With every update the lane drives
+``state_saved = {I', P'}`` and ``state_locked``. On ``state_load`` it sets
+{I, P} to ``state_load_value`` and pulses ``interp_valid``. Reset clears I and P.
+
+Stop and restart
+----------------
+
+A lane stops only at a block boundary. When ``cfg_run`` falls, the lane arms no
+more captures, finishes the block in progress through ``tone_valid``, then
+holds every valid output low and raises ``state_idle``. The top closes the
+lane's three gates after it sees ``state_idle`` with the run bit clear. It
+opens them again when the run bit is set, before the lane sees ``cfg_run``
+rise, and the lane leaves idle at its next capture. The top holds an error or a
+state load for a stopped lane and delivers it in the first ``clk_quarter``
+cycle after the lane's gates open again.
+
+Lane schedule
+-------------
+
+A butterfly unit starts one butterfly (or one split pair) a cycle. Its pipeline
+has L stages from operand read to write-back. Each pass waits for the previous
+one to drain, since its operands may be the previous pass's last results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk_half`` cycles
+   * - hand-off from capture
+     - 4
+   * - six FFT stages
+     - 6 * (ceil(32 / B) + L)
+   * - split pass
+     - ceil(33 / B) + L
+   * - post-pass
+     - 64 + L
+   * - CORDIC and hand-off to ``clk_quarter``
+     - 20, overlapped with the next block
+
+The butterfly pipeline fixes L; the table of block intervals at each value of
+``BUTTERFLIES`` is kept with the synthesis results in runs/. The engine is busy
+for the first four rows. With L = 4 that is 177 cycles at B = 3 and 157 at
+B = 4, both within the 200-cycle block period, while B = 2 (213) and B = 1
+(389) miss it and skip every other capture pulse.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - clock generator
+     - ``clock_generator``
+     - root
+     - test multiplexer, phase counter, root gates, reset synchronizers,
+       ``divider_phase``
+   * - register port
+     - ``axi_register_port``, ``register_file``
+     - ``clk_half``
+     - AXI4-Lite slave, configuration and status
+   * - accumulators
+     - ``spectrum_accumulator`` (8)
+     - ``clk_half``
+     - read-modify-write of each lane's bins into its two-port SRAM
+   * - tap-set lookup
+     - ``tapset_lookup`` (4)
+     - ``clk_half``, output on ``clk_quarter``
+     - tap sets for lanes 2k and 2k+1 on alternate ``clk_half`` cycles
+   * - combiner
+     - ``combiner`` (2)
+     - ``clk_quarter``
+     - one set of errors per block for the four lanes of a carrier
+   * - state recovery
+     - ``state_recovery`` (2)
+     - ``clk_quarter``
+     - last 64 locked states of each lane, reload on tone dropout
+
+Combiner
+--------
+
+The combiner of carrier c serves lanes 4c to 4c+3. It takes each lane's
+``tone_phase`` and ``tone_present`` on ``tone_valid``. A round takes the lanes of the carrier
+whose ``tone_valid`` comes in the same cycle. Lanes that captured on the same
+pulse always deliver together, so a round holds every running lane. The lanes
+that take part are those of the round whose tone is present, n of them. Let p_r be the phase
+of the lowest-numbered present lane. With wrap() the 16-bit signed difference::
+
+   d_i = wrap(p_i - p_r)                    for every present lane
+   S   = sum of d_j over the present lanes  (18-bit signed)
+   e_i = (12 / n) * (n * d_i - S)           (20-bit signed)
+
+12 / n is 3, 4, 6 or 12 for n = 4, 3, 2, 1, so e_i is 12 times the lane's
+difference from the present lanes' mean, exactly, and the errors sum to zero.
+The largest error is 7.5 turns, at n = 4 for a lane other than the reference
+(3 * (3 * 0.5 + 2 * 0.5)), which 20 bits (plus or minus 8 turns) hold.
+The combiner sends ``error_valid`` with e_i to each present lane, and nothing
+to an absent or stopped lane. With n = 1 the one present lane gets e = 0.
+
+The coupled-loop latency, from the cycle in which a lane's ``tone_valid`` is 1
+to the cycle in which its ``interp_valid`` is 1, counts the lane's tone
+register, the top's input register, the difference register, the error
+register and the lane's loop register: 4 ``clk_quarter`` cycles, against a
+limit of 7. An assertion in ``skew_tracker`` checks the limit for every lane
+and block.
+
+Accumulators
+------------
+
+Lane i's accumulator owns SRAM ``u_accum_ram<i>``. Word {bank, bin} holds the
+sums of bin ``bin`` in bank ``bank``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 63:44
+     - power
+     - 20-bit unsigned, saturating
+   * - 43:22
+     - tone_re
+     - 22-bit signed, saturating
+   * - 21:0
+     - tone_im
+     - 22-bit signed, saturating
+
+Each bin of a block is read, added and written back over three ``clk_half``
+cycles, one bin a cycle in a pipeline. A bin of the first block of a bank is
+written without reading. After ``BANK_BLOCKS`` blocks (1 to 16) the bank is
+frozen, the other bank becomes active, and ``BANK_STATUS`` records the frozen
+bank and counts the swap. A block's power is at most 65,535 after its shift, so
+16 blocks (at most 1,048,560) never saturate the power field, and a tone field
+saturates only after 64 blocks.
+
+Firmware reads words of the frozen bank. The accumulator's read wins, and a
+firmware read waits for a cycle in which the accumulator does not read, at most
+64 cycles. A read that straddles a swap returns the word of the bank that was
+frozen when the read was served. Firmware detects a swap by reading
+``BANK_STATUS`` before and after.
+
+Tap-set lookup
+--------------
+
+Lookup k serves lanes 2k and 2k+1 from SRAM ``u_tapset_ram<k>``, 256 words of
+eight 8-bit taps, tap 0 in bits 7:0. On ``interp_valid`` from a lane the lookup
+reads the word at ``interp_phase[7:0]`` in that lane's slot: lane 2k in the
+``clk_half`` cycle that starts with a ``clk_quarter`` edge, lane 2k+1 in the
+other. At the next ``clk_quarter`` edge after the data returns it drives
+``tapset_taps`` with the word, ``tapset_delay`` with ``interp_phase[15:8]`` and
+a one-cycle ``tapset_valid``. Taps and delay hold until the next lookup.
+
+A firmware write takes a slot whose lane has no lookup pending. Lookups win, and
+a write waits at most two ``clk_half`` cycles.
+
+State recovery
+--------------
+
+State recovery c serves lanes 4c to 4c+3 from SRAM ``u_state_ram<c>``. Word
+{lane mod 4, slot} holds a saved state {I, P}. Each lane has a write pointer and
+a count of saved states, both cleared by ``rst_n``; the count saturates at 64.
+
+- Save: on ``interp_valid`` from an error update with ``state_locked`` set, the
+  lane's ``state_saved`` is written at its write pointer, which then advances.
+  Saves of lanes that update in the same cycle are queued and written one a
+  cycle, lowest lane first.
+- Reload: on ``tone_valid`` with the tone absent after a block in which it was
+  present, if the count is not zero, the word at pointer - 1 - min(depth,
+  count - 1) (mod 64) is read and sent with ``state_load``. Depth is
+  ``RELOAD_DEPTH``. With a count of zero nothing is sent and the loop holds.
+- Priority on the SRAM: reload reads, then saves, then firmware reads.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - wrapper
+     - macro
+     - size (um)
+     - clock
+   * - ``u_accum_ram0`` to ``7``
+     - ``sram_2p_128x64``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - ``clk_half``
+   * - ``u_tapset_ram0`` to ``3``
+     - ``sram_1p_256x64``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - ``clk_half``
+   * - ``u_state_ram0`` to ``1``
+     - ``sram_1p_256x64``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - ``clk_quarter``
+
+The kit's SRAM views are typical only, so timing and power that rest on them
+are estimates. Our own behavioural models of the two macros stand in for
+simulation.
+
+Test
+====
+
+Full scan uses muxed-D scan flops. Each lane has four chains, and top chain k
+runs through chain k mod 4 of lane k / 4 and then through a share of the top's
+flops: 32 chains of at most 1,500 flops. Lockup latches join segments on
+different clocks. The scan ports stand in the RTL, with the outputs tied low
+until the chains are stitched. In ``shift`` every clock gate's test enable is
+held by ``test_mode``.
+
+Physical plan
+=============
+
+The samples enter from the south and the taps leave to the north, so the lanes
+stand in one row along the south edge and the top's logic and SRAMs fill a
+band along the north edge.
+
+- Lanes about 48 x 150 um at 68% starting utilization, in index order from
+  west to east, with 10 um channels between them and between the row and the
+  band.
+- A strip of top rows about 4 um tall along the south edge holds the sample
+  inputs' buffers.
+- The band, about 55 um tall, holds above each lane its accumulator SRAM and
+  logic, a tap-set SRAM above each lane-pair boundary, a state SRAM and
+  combiner above the centre of each carrier, the clock generator above the
+  boundary of lanes 3 and 4 under the clock pins, and the register port at the
+  west end.
+- SRAM pins are on the left edge on M4, so each SRAM is mirrored (MY) where that
+  faces its logic. No macro is turned by 90 degrees.
+- Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+The outline is fixed from the first synthesis; its derivation is in the
+floorplan notes.
+
+Lane port budgets
+=================
+
+A lane's north ports connect to registers of the top one channel away. Each
+such path gets half its clock's period on each side of the lane pin, less the
+uncertainty on the side that captures. A lane's sample inputs see the top's
+300 ps input budget plus at most 100 ps for the south strip's buffer and the
+wire to the lane pin, so the lane times them with 400 ps of input delay against
+``clk_core``. The exact figures are in the lane's constraints and signoff
+configuration.

@@ -215,10 +215,9 @@ Registers
    * - 0x001C
      - ``BANK_BLOCKS``
      - RW
-     - 4:0
+     - 7:0
      - 16
-     - blocks per accumulator bank, 1 to 16; 0 is stored as 1 and values above
-       16 as 16
+     - blocks per accumulator bank, 1 to 255; 0 is stored as 1
    * - 0x0020
      - ``RELOAD_DEPTH``
      - RW
@@ -241,7 +240,7 @@ Registers
    * - 0x0108 + 16i
      - ``LANE_BANK``
      - RO
-     - 0, 15:8, 20:16
+     - 0, 15:8, 31:24
      - 0
      - lane i's frozen bank, its count of bank swaps modulo 256, and the blocks
        in its active bank

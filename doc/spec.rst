@@ -290,10 +290,12 @@ X[m] conj(X[m + 64]) equals X[m] X[64 - m]. Each bin leaves the lane on the
 ``bin_`` port in the cycle after it is formed. The tone sum is the exact sum of
 tone_re and tone_im over the 64 bins, in 40-bit signed registers.
 
-A rotation of the block by an even number of samples leaves every power and
-every tone product unchanged, because the product of X[m] and X[64-m] turns by
-64 times the rotation. A block that repeats every 128 samples therefore gives
-the same bins wherever the capture starts on a word.
+In exact arithmetic a rotation of the block by an even number of samples
+leaves every power and every tone product unchanged, because the product of
+X[m] and X[64-m] turns by 64 times the rotation. The transform's rounding
+breaks this by a few LSB in a bin and up to about 100 LSB in the tone phase,
+so for a block that repeats every 128 samples the reference model gives the
+results for each of the eight words on which a capture can start.
 
 CORDIC
 ------
@@ -465,11 +467,13 @@ sums of bin ``bin`` in bank ``bank``.
 
 Each bin of a block is read, added and written back over three ``clk_half``
 cycles, one bin a cycle in a pipeline. A bin of the first block of a bank is
-written without reading. After ``BANK_BLOCKS`` blocks (1 to 16) the bank is
-frozen, the other bank becomes active, and ``BANK_STATUS`` records the frozen
-bank and counts the swap. A block's power is at most 65,535 after its shift, so
-16 blocks (at most 1,048,560) never saturate the power field, and a tone field
-saturates only after 64 blocks.
+written without reading. After ``BANK_BLOCKS`` blocks (1 to 255) the bank is
+frozen, the other bank becomes active, and ``LANE_BANK`` records the frozen
+bank and counts the swap. With 8-bit samples a bin's power is at most 32,768
+after its shift and a tone field at most 32,767 in magnitude, so a bank of up
+to 32 blocks never saturates (the power field holds 1,048,575). Longer banks
+can saturate, and a saturated field stays at its limit until the bank is
+cleared.
 
 Firmware reads words of the frozen bank. The accumulator's read wins, and a
 firmware read waits for a cycle in which the accumulator does not read, at most

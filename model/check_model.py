@@ -198,7 +198,7 @@ def check_accumulator():
     top = [model.Bin(65535, 32767, -32768)] * 64
     for _ in range(15):
         accumulator.add_block(top, 16)
-    check("bank active until full", accumulator.lane_bank() == 15 << 16 and accumulator.read_frozen(0) == model.pack_accum(99, 99, 99))
+    check("bank active until full", accumulator.lane_bank() == 15 << 24 and accumulator.read_frozen(0) == model.pack_accum(99, 99, 99))
     accumulator.add_block(top, 16)
     check("sixteen full-scale blocks", model.unpack_accum(accumulator.read_frozen(63)) == (1048560, 524272, -524288)
           and accumulator.lane_bank() == 1 | (1 << 8))

@@ -346,7 +346,9 @@ more captures, finishes the block in progress through ``tone_valid``, then
 holds every valid output low and raises ``state_idle``. The top closes the
 lane's three gates after it sees ``state_idle`` with the run bit clear. It
 opens them again when the run bit is set, before the lane sees ``cfg_run``
-rise, and the lane leaves idle at its next capture. The top holds an error or a
+rise, and the lane leaves idle in the first ``clk_half`` cycle in which it
+sees ``cfg_run`` at 1. An armed capture is never cancelled, so a lane that
+is stopped while armed goes idle only after its next eight valid words. The top holds an error or a
 state load for a stopped lane and delivers it in the first ``clk_quarter``
 cycle after the lane's gates open again.
 
@@ -369,15 +371,39 @@ one to drain, since its operands may be the previous pass's last results.
    * - split pass
      - ceil(33 / B) + L
    * - post-pass
-     - 64 + L
+     - 64 + L (128 + L at B = 1, two cycles a bin)
    * - CORDIC and hand-off to ``clk_quarter``
      - 20, overlapped with the next block
 
-The butterfly pipeline fixes L; the table of block intervals at each value of
-``BUTTERFLIES`` is kept with the synthesis results in runs/. The engine is busy
-for the first four rows. With L = 4 that is 177 cycles at B = 3 and 157 at
-B = 4, both within the 200-cycle block period, while B = 2 (213) and B = 1
-(389) miss it and skip every other capture pulse.
+The butterfly pipeline has L = 4 registered stages (operand multiplexer,
+multiply, add and round, butterfly sum), and ``d`` is written on the following
+edge. The engine is busy for the first four rows of the table, and the next
+block loads in the first idle cycle. The busy times below were measured in
+simulation of ``lane_transform`` at each value, and agree with the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BUTTERFLIES``
+     - busy with hand-off (``clk_half`` cycles)
+     - meets the 200-cycle block period
+   * - 1
+     - 389
+     - no, skips every other capture pulse
+   * - 2
+     - 213
+     - no, skips every other capture pulse
+   * - 3
+     - 177
+     - yes
+   * - 4
+     - 157
+     - yes
+
+From the ``clk_half`` edge that takes ``cfg_capture`` to the ``clk_quarter``
+edge that takes ``tone_valid`` the lane needs 198 ``clk_half`` cycles at
+``BUTTERFLIES`` = 3, so the tone of one block is out just before the next
+pulse, and the CORDIC of one block overlaps the transform of the next.
 
 Top
 ===

@@ -1,0 +1,133 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A second
+round of cases came later from a reading of the plan alone. Every finding below
+was checked against the plan, and the plan (doc/spec.rst) now carries the fix.
+No requirement was eased. The last column names the bench run (a ``+test=``
+entry of the top-level testbench) or the script that covers the case.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Four lane phases of +32,000, +32,700, -32,700 and -32,000 average to 0,
+       so two lanes get errors of about half a turn with the wrong sign.
+     - high
+     - Differences are taken against a present reference lane and wrapped
+       before they are summed.
+     - ``test=loop``, case ``wrap``, errors and phases against the scoreboard
+   * - DR-2
+     - A truncated mean and shifted gains leave a bias in the sum of a
+       carrier's errors, which the loop integrates twice, so the common delay
+       drifts.
+     - high
+     - Errors are 12/n times (n d_i - S), which sum to exactly zero; the loop
+       keeps full precision and truncates only ``interp_phase``.
+     - ``test=loop``, case ``aligned``, sum of a carrier's interpolator phases
+       held constant
+   * - DR-3
+     - Resetting the phase counter with ``rst_n`` stops or doubles the
+       register port's clock.
+     - high
+     - The counter is loaded only at a joint reset and otherwise counts.
+     - ``test=resets``, ``divider_phase`` checked through each reset alone
+   * - DR-4
+     - A lane stopped mid-block leaves ``bin_valid`` high, and the top adds the
+       same bin on every cycle; strobes into a stopped lane are lost.
+     - high
+     - Stop only at a block boundary by request and idle flag; the top holds
+       strobes for a stopped lane.
+     - ``test=stop``
+   * - DR-5
+     - Registers on the root net are 255 to 480 ps away from the lanes' flops,
+       beyond the 120 ps cross-clock bound.
+     - high
+     - No register on the root net; the counter and every gate enable are
+       launched from balanced registers.
+     - clock-arrival script on the routed databases (not built yet)
+   * - DR-6
+     - The post-pass was counted at two bins a cycle, but the accumulator SRAM
+       takes one read-modify-write a cycle.
+     - medium
+     - The schedule counts one bin a cycle, and ``BUTTERFLIES`` is chosen among
+       values that meet 200 cycles.
+     - ``test=workload``, ``FIGURE block_half_cycles``
+   * - DR-7
+     - Raw power and tone products overflow a 64-bit word within a few blocks.
+     - medium
+     - A fixed shift of 13 bits before accumulation, saturating fields, and
+       banks of at most 16 blocks.
+     - ``test=spectrum``, case ``fullscale`` over 16 blocks
+   * - DR-8
+     - A dropout before any locked state reloads a word that was never written.
+     - medium
+     - A count of saved states per lane, cleared by reset; no reload at zero.
+     - ``test=dropout``
+   * - DR-9
+     - The clock generator was placed both at the die centre and in the band.
+     - low
+     - It sits in the band on the centre line under the clock pins.
+     - floorplan check script in CI
+   * - DR-10
+     - With the pin as reference, the sample inputs' hold check would need
+       about 29,000 hold buffers.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers.
+     - flat-timing script, input hold at the fast corner (not built yet)
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A lane restarted alone ends its blocks half a block after its
+       carrier-mates, so the combiner either waits too long, updates loops
+       several times a block, or sends errors that do not sum to zero.
+     - high
+     - A common capture pulse from the top's block timer starts every running
+       lane; the combiner takes the lanes whose phases arrive together.
+     - ``test=stop``, restart of one lane alone, its ``tapset_valid`` aligned
+       with its carrier-mates'
+   * - R2-2
+     - Holding the counter at its open value through a joint reset runs the
+       divided clocks at the ``clk_core`` rate, and domains can leave reset on
+       such an edge.
+     - high
+     - The counter is loaded for one cycle at the start of a joint reset and
+       then counts, so every divided edge keeps its period during reset.
+     - ``test=resets``, ``divider_phase`` counting through joint resets
+   * - R2-3
+     - A lane whose tone has dropped out still contributes its last phase, and
+       pulls the three healthy lanes towards it when the carrier's timing
+       moves.
+     - high
+     - Only lanes whose tone is present take part, with the error scaled for
+       their number; an absent lane gets no error.
+     - ``test=dropout``, healthy lanes' errors with one lane silent
+   * - R2-4
+     - An error only two bits wider than the phase overflows during
+       acquisition, so the errors stop summing to zero.
+     - high
+     - ``error_phase`` is 20 bits, four more than the phase, which holds the
+       largest error of 7.5 turns.
+     - ``test=loop``, case ``spread``

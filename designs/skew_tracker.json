@@ -1,0 +1,69 @@
+{
+  "top": "skew_tracker",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/clock_mux.v",
+    "rtl/common/reset_synchronizer.v",
+    "rtl/common/sram_2p_128x64.v",
+    "rtl/common/sram_1p_256x64.v",
+    "rtl/lane/lane_capture.v",
+    "rtl/lane/lane_butterfly.v",
+    "rtl/lane/lane_postpass.v",
+    "rtl/lane/lane_transform.v",
+    "rtl/lane/lane_cordic.v",
+    "rtl/lane/lane_loop_filter.v",
+    "rtl/lane/skew_lane.v",
+    "rtl/top/clock_generator.v",
+    "rtl/top/axi_register_port.v",
+    "rtl/top/register_file.v",
+    "rtl/top/block_timer.v",
+    "rtl/top/spectrum_accumulator.v",
+    "rtl/top/tapset_lookup.v",
+    "rtl/top/combiner.v",
+    "rtl/top/state_recovery.v",
+    "rtl/top/skew_tracker.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.6757, "target_ns": 0.6757},
+    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "s_axi_aresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "skew_tracker_tb",
+    "files": ["tb/skew_tracker_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=spectrum",
+      "+test=loop",
+      "+test=dropout",
+      "+test=stop",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=tapset"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/skew_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram_256x64", "skew_lane"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/skew_tracker/config.mk",
+    "sdc": ["constraints/skew_tracker.sdc"]
+  },
+  "goal": {
+    "figure": "bench_block_half_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

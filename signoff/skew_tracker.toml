@@ -1,0 +1,127 @@
+include = "signoff/skew_tracker.limits.toml"
+design = "designs/skew_tracker.json"
+
+# The divided clocks come from clk_core through the root gates and share its
+# rising edges.
+related_clocks = [["clk_core", "clk_half", "clk_quarter"]]
+
+# The lane's views, from its own flow. An early run may point this at views
+# of a placed lane with -D lane_views=FOLDER.
+[vars]
+lane_views = "build/skew_lane"
+
+[files]
+synth = "build/skew_tracker/synth.v"
+def = "build/skew_tracker/final.def"
+gds = "build/skew_tracker/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/skew_tracker.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/skew_tracker.sdc"]
+
+# PORT BUDGETS
+# The specification's budgets are locked. In func divider_phase takes 300 ps
+# against clk_core, and the chain ends, which nothing outside samples there,
+# take 100 ps. In shift the tester has half of scan_clk on each side of a pin.
+
+[[timing.port]]
+name = ["divider_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = ["sample_*", "s_axi_*", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["tapset_*", "s_axi_*", "scan_out", "divider_phase"]
+modes = ["shift"]
+output_ns = [0.0, 2.35]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "skew_lane"
+lef = "$lane_views/skew_lane.lef"
+gds = "build/skew_lane/final.gds"
+lib = { slow = "$lane_views/skew_lane_slow.lib", typical = "$lane_views/skew_lane_typical.lib", fast = "$lane_views/skew_lane_fast.lib" }
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
+
+# RESETS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous resets from outside, each taken through a two-stage synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "the tester holds both resets high through shift, and the synchronizer stages are ordinary chain registers on scan_clk"
+
+# POWER
+
+# Bump sites on M9 at a 50 um pitch over the 470 x 230 um outline: VDD in the
+# columns at x = 10 + 50i, VSS at x = 35 + 50i, rows at y = 15 + 50j. The
+# power grid places an M9 strap of each net through its columns.
+[power]
+workload = "test=workload"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"
+sources.VDD = [
+    ["M9", 10.0, 15.0], ["M9", 10.0, 65.0], ["M9", 10.0, 115.0], ["M9", 10.0, 165.0], ["M9", 10.0, 215.0],
+    ["M9", 60.0, 15.0], ["M9", 60.0, 65.0], ["M9", 60.0, 115.0], ["M9", 60.0, 165.0], ["M9", 60.0, 215.0],
+    ["M9", 110.0, 15.0], ["M9", 110.0, 65.0], ["M9", 110.0, 115.0], ["M9", 110.0, 165.0], ["M9", 110.0, 215.0],
+    ["M9", 160.0, 15.0], ["M9", 160.0, 65.0], ["M9", 160.0, 115.0], ["M9", 160.0, 165.0], ["M9", 160.0, 215.0],
+    ["M9", 210.0, 15.0], ["M9", 210.0, 65.0], ["M9", 210.0, 115.0], ["M9", 210.0, 165.0], ["M9", 210.0, 215.0],
+    ["M9", 260.0, 15.0], ["M9", 260.0, 65.0], ["M9", 260.0, 115.0], ["M9", 260.0, 165.0], ["M9", 260.0, 215.0],
+    ["M9", 310.0, 15.0], ["M9", 310.0, 65.0], ["M9", 310.0, 115.0], ["M9", 310.0, 165.0], ["M9", 310.0, 215.0],
+    ["M9", 360.0, 15.0], ["M9", 360.0, 65.0], ["M9", 360.0, 115.0], ["M9", 360.0, 165.0], ["M9", 360.0, 215.0],
+    ["M9", 410.0, 15.0], ["M9", 410.0, 65.0], ["M9", 410.0, 115.0], ["M9", 410.0, 165.0], ["M9", 410.0, 215.0],
+    ["M9", 460.0, 15.0], ["M9", 460.0, 65.0], ["M9", 460.0, 115.0], ["M9", 460.0, 165.0], ["M9", 460.0, 215.0],
+]
+sources.VSS = [
+    ["M9", 35.0, 15.0], ["M9", 35.0, 65.0], ["M9", 35.0, 115.0], ["M9", 35.0, 165.0], ["M9", 35.0, 215.0],
+    ["M9", 85.0, 15.0], ["M9", 85.0, 65.0], ["M9", 85.0, 115.0], ["M9", 85.0, 165.0], ["M9", 85.0, 215.0],
+    ["M9", 135.0, 15.0], ["M9", 135.0, 65.0], ["M9", 135.0, 115.0], ["M9", 135.0, 165.0], ["M9", 135.0, 215.0],
+    ["M9", 185.0, 15.0], ["M9", 185.0, 65.0], ["M9", 185.0, 115.0], ["M9", 185.0, 165.0], ["M9", 185.0, 215.0],
+    ["M9", 235.0, 15.0], ["M9", 235.0, 65.0], ["M9", 235.0, 115.0], ["M9", 235.0, 165.0], ["M9", 235.0, 215.0],
+    ["M9", 285.0, 15.0], ["M9", 285.0, 65.0], ["M9", 285.0, 115.0], ["M9", 285.0, 165.0], ["M9", 285.0, 215.0],
+    ["M9", 335.0, 15.0], ["M9", 335.0, 65.0], ["M9", 335.0, 115.0], ["M9", 335.0, 165.0], ["M9", 335.0, 215.0],
+    ["M9", 385.0, 15.0], ["M9", 385.0, 65.0], ["M9", 385.0, 115.0], ["M9", 385.0, 165.0], ["M9", 385.0, 215.0],
+    ["M9", 435.0, 15.0], ["M9", 435.0, 65.0], ["M9", 435.0, 115.0], ["M9", 435.0, 165.0], ["M9", 435.0, 215.0],
+]

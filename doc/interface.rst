@@ -253,7 +253,12 @@ Registers
 
 The ``LANE_*`` registers and ``LANE_STATUS`` bits 15:8 and 23:16 belong to the
 datapath: they reset with ``rst_n``, and while it is asserted they answer
-SLVERR. ``LANE_STATUS`` bits 7:0 read 1 for a lane that is idle.
+SLVERR. ``LANE_STATUS`` bits 7:0 read 1 for a lane that is idle, one
+``clk_half`` cycle after the lane reports it. The clamps of ``BLOCK_PERIOD``
+and ``BANK_BLOCKS`` act on the field after the byte strobes are applied.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low while
+``s_axi_aresetn`` is asserted and rise at the third ``clk_half`` edge after
+its release.
 
 Memory windows
 ==============

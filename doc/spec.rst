@@ -166,8 +166,8 @@ the deepest pipeline (the combiner, four ``clk_quarter`` stages). While
 ``rst_n`` is asserted, and until its synchronized release has reached
 ``clk_half``, the register port answers every access to a datapath resource
 (accumulator, tap-set and state SRAMs, the lane status registers) with SLVERR
-and no effect. While ``s_axi_aresetn`` is asserted, and for two ``clk_half``
-cycles after its release, the register port holds ``s_axi_awready``,
+and no effect. While ``s_axi_aresetn`` is asserted, and until the third ``clk_half`` edge
+after its release, the register port holds ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` low.
 
 Lane
@@ -207,7 +207,10 @@ Block alignment
 ---------------
 
 The top's block timer pulses ``cfg_capture`` for one ``clk_half`` cycle every
-``BLOCK_PERIOD`` cycles (reset value 200), to all eight lanes at once. A lane
+``BLOCK_PERIOD`` cycles (reset value 200), to all eight lanes at once. The
+first pulse comes ``BLOCK_PERIOD`` cycles after the datapath reset is released
+in ``clk_half``, and a period written below the timer's current count ends the
+round at once. A lane
 that runs and whose capture buffer is empty arms on that pulse. Lanes that
 start on the same pulse are identical and finish on the same cycle, so the four
 lanes of a carrier deliver their tone phases together and the combiner issues
@@ -313,7 +316,8 @@ The CORDIC takes the tone sum (x0, y0) = (sum of tone_re, sum of tone_im) in
 
 T[i] = round(65536 * atan(2^-i) / (2 pi)), so T[0] = 8192. A phase of 65,536
 is one turn. The tone is present when max(|x0|, |y0|) >>> 18 is at least
-``cfg_tone_threshold``. Phase and presence go to ``clk_quarter`` and leave on
+``cfg_tone_threshold``. A tone sum of zero gives the phase 0x4706, the sum of
+the table. Phase and presence go to ``clk_quarter`` and leave on
 the ``tone_`` port with a one-cycle ``tone_valid``.
 
 Loop filter
@@ -336,7 +340,11 @@ changes only by that sum, so the carrier's common delay cannot drift.
 The lane is locked after an update in which the tone was present and
 |e| <= ``cfg_lock_threshold``. With every update the lane drives
 ``state_saved = {I', P'}`` and ``state_locked``. On ``state_load`` it sets
-{I, P} to ``state_load_value`` and pulses ``interp_valid``. Reset clears I and P.
+{I, P} to ``state_load_value`` and pulses ``interp_valid``; a load that comes
+in the same cycle as an error wins, and the error is dropped. Reset clears I
+and P. The gains and the lock threshold are registered in the lane, so a
+change written to ``LOOP_GAIN`` or ``LOCK_THRESHOLD`` applies from the second
+``clk_quarter`` edge after it leaves the register file.
 
 Stop and restart
 ----------------
@@ -493,7 +501,8 @@ sums of bin ``bin`` in bank ``bank``.
 
 Each bin of a block is read, added and written back over three ``clk_half``
 cycles, one bin a cycle in a pipeline. A bin of the first block of a bank is
-written without reading. After ``BANK_BLOCKS`` blocks (1 to 255) the bank is
+written without reading. After reset bank 1 is filled and bank 0 reads as
+frozen. The bank state changes with the write of bin 63 of a block. After ``BANK_BLOCKS`` blocks (1 to 255) the bank is
 frozen, the other bank becomes active, and ``LANE_BANK`` records the frozen
 bank and counts the swap. With 8-bit samples a bin's power is at most 32,768
 after its shift and a tone field at most 32,767 in magnitude, so a bank of up
@@ -517,6 +526,10 @@ reads the word at ``interp_phase[7:0]`` in that lane's slot: lane 2k in the
 other. At the next ``clk_quarter`` edge after the data returns it drives
 ``tapset_taps`` with the word, ``tapset_delay`` with ``interp_phase[15:8]`` and
 a one-cycle ``tapset_valid``. Taps and delay hold until the next lookup.
+
+``tapset_valid`` comes 2 ``clk_quarter`` cycles after ``interp_valid`` for
+lane 2k and 3 for lane 2k+1, whose word waits in a holding register for one
+slot.
 
 A firmware write takes a slot whose lane has no lookup pending. Lookups win, and
 a write waits at most two ``clk_half`` cycles.

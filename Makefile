@@ -1,0 +1,179 @@
+FLOW_HOME ?= /opt/orfs/flow
+# Eight threads for one run, four each when make runs jobs side by side.
+NUM_CORES ?= $(if $(filter -j%,$(MAKEFLAGS)),4,8)
+BUTTERFLIES ?= 3
+
+export PROJECT_DIR := $(CURDIR)
+include flow/common/platform.mk
+include tools/tools.mk
+
+SDC_skew_lane ?= constraints/skew_lane.sdc
+SDC_skew_tracker ?= constraints/skew_tracker.sdc
+# The constraints source the sign-off command's timing procedures.
+SDC_LIBRARY_DIRS := /opt/signoff
+
+LANE := build/skew_lane
+TOP := build/skew_tracker
+LANE_RESULTS := $(LANE)/orfs/results/asap7/skew_lane/base
+TOP_RESULTS := $(TOP)/orfs/results/asap7/skew_tracker/base
+
+.PHONY: all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
+  cts-lane cts-top route-lane route-top final-lane final-top views pictures ci ci-flow \
+  clean-lane clean-top FORCE
+all: place-lane final-lane views place-top final-top pictures
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and never on a date alone.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
+endef
+
+file_list = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^ *[-+]/d' $(1) 2>/dev/null)
+RTL_LIST ?= rtl/files.f
+RTL_FILES := $(call file_list,$(RTL_LIST))
+FLOW_COMMON := flow/common/platform.mk flow/common/flow.mk tools/tools.mk
+
+# SYNTHESIS
+LANE_LIB_slow := $(LANE)/skew_lane_slow.lib
+LANE_LIB_fast := $(LANE)/skew_lane_fast.lib
+LANE_LIB_typical := $(LANE)/skew_lane_typical.lib
+LANE_LEF := $(LANE)/skew_lane.lef
+
+$(eval $(call content_stamp,$(LANE)/stamps/synth,$(RTL_LIST) $(RTL_FILES) $(SDC_skew_lane) tools/synth.tcl $(FLOW_COMMON),BUTTERFLIES=$(BUTTERFLIES)))
+$(LANE)/synth.v: $(LANE)/stamps/synth
+	$(call synthesize,skew_lane,$(LANE),$(RTL_LIST),$(SDC_skew_lane),$(SLOW_CELL_LIBS),,BUTTERFLIES=$(BUTTERFLIES),)
+	@flow/common/cell_summary.sh $(LANE)/synth_cells.rpt | tee $(LANE)/synth_summary.txt
+
+# The top sees every lane as a black box, timed by the lane's own view once
+# one has been written.
+TOP_BOX_LIBS = $(wildcard $(LANE_LIB_slow))
+$(eval $(call content_stamp,$(TOP)/stamps/synth,$(RTL_LIST) $(RTL_FILES) $(SDC_skew_tracker) tools/synth.tcl $(FLOW_COMMON) $(TOP_BOX_LIBS),))
+$(TOP)/synth.v: $(TOP)/stamps/synth
+	$(call synthesize,skew_tracker,$(TOP),$(RTL_LIST),$(SDC_skew_tracker),$(SLOW_CELL_LIBS),$(SRAM_LIBS) $(TOP_BOX_LIBS),,skew_lane)
+	@flow/common/cell_summary.sh $(TOP)/synth_cells.rpt | tee $(TOP)/synth_summary.txt
+
+synth-lane: $(LANE)/synth.v
+synth-top: $(TOP)/synth.v
+
+# LAYOUT STAGES
+# $(call layout_stage,LEVEL,STAGE,INPUTS,FLOW_TARGETS,RESULT,FIRST_COMMAND,LAST_COMMAND)
+define layout_stage
+$(eval $(call content_stamp,build/$(1)/stamps/$(2),$(3) $(FLOW_COMMON) flow/$(1)/config.mk))
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
+	@echo "$(1): $(2)"
+	$(6)
+	$(call layout_flow,$(1)) $(4)
+	cp build/$(1)/orfs/results/asap7/$(1)/base/$(5).odb $$@
+	cp build/$(1)/orfs/results/asap7/$(1)/base/$(5).sdc build/$(1)/$(2).sdc
+	if [ -f build/$(1)/orfs/results/asap7/$(1)/base/scan_chains.txt ]; then \
+	  cp build/$(1)/orfs/results/asap7/$(1)/base/scan_chains.txt build/$(1)/; fi
+	$(7)
+	$(call layout_script,$(1),flow/common/write_def.tcl,build/$(1)/$(2)_def.log) \
+	  LAYOUT_IN=$(CURDIR)/$$@ LAYOUT_OUT=$(CURDIR)/build/$(1)/$(2).def
+endef
+
+# The netlist goes in as the stock flow's synthesis result, so the flow
+# never runs its own synthesis.
+import_netlist = mkdir -p $(1) && rm -f $(1)/[1-6]_* && cp $(2) $(1)/1_2_yosys.v && cp $(3) $(1)/1_2_yosys.sdc
+
+LANE_FLOORPLAN_INPUTS := $(LANE)/synth.v $(SDC_skew_lane) flow/common/scan_swap.tcl flow/skew_lane/pdn.tcl
+$(eval $(call layout_stage,skew_lane,floorplan,$(LANE_FLOORPLAN_INPUTS),do-1_synth do-floorplan,2_floorplan,\
+  $(call import_netlist,$(LANE_RESULTS),$(LANE)/synth.v,$(SDC_skew_lane))))
+LANE_PLACE_INPUTS := $(LANE)/floorplan.odb flow/common/scan_stitch.tcl flow/common/pins.tcl flow/skew_lane/pins.tcl
+$(eval $(call layout_stage,skew_lane,place,$(LANE_PLACE_INPUTS),do-place,3_place))
+
+TOP_FLOORPLAN_INPUTS := $(TOP)/synth.v $(SDC_skew_tracker) $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_fast) \
+  flow/common/scan_swap.tcl flow/skew_tracker/macros.tcl flow/skew_tracker/pdn.tcl
+$(eval $(call layout_stage,skew_tracker,floorplan,$(TOP_FLOORPLAN_INPUTS),do-1_synth do-floorplan,2_floorplan,\
+  $(call import_netlist,$(TOP_RESULTS),$(TOP)/synth.v,$(SDC_skew_tracker))))
+TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(LANE)/scan_chains.txt flow/common/scan_stitch.tcl flow/common/pins.tcl flow/skew_tracker/pins.tcl
+$(eval $(call layout_stage,skew_tracker,place,$(TOP_PLACE_INPUTS),do-place,3_place))
+
+$(LANE)/scan_chains.txt: $(LANE)/place.odb
+
+floorplan-lane: $(LANE)/floorplan.odb
+floorplan-top: $(TOP)/floorplan.odb
+
+# CLOCK TREE, ROUTING AND FINISH
+# $(call back_end,LEVEL,FINISH_INPUTS)
+define back_end
+$(eval $(call layout_stage,$(1),cts,build/$(1)/place.odb flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+  flow/common/cts_balance.tcl $(wildcard flow/$(1)/cts_*.tcl),do-cts,4_cts))
+$(eval $(call layout_stage,$(1),route,build/$(1)/cts.odb,do-route,5_route))
+$(eval $(call layout_stage,$(1),final,build/$(1)/route.odb $(2),do-finish do-gds,6_final,,\
+  cd build/$(1)/orfs/results/asap7/$(1)/base && cp 6_final.gds $(CURDIR)/build/$(1)/final.gds \
+  && cp 6_final.def $(CURDIR)/build/$(1)/final.def && cp 6_final.v $(CURDIR)/build/$(1)/final.v))
+endef
+$(eval $(call back_end,skew_lane))
+$(eval $(call back_end,skew_tracker,$(LANE)/final.gds))
+
+cts-lane: $(LANE)/cts.odb
+cts-top: $(TOP)/cts.odb
+route-lane: $(LANE)/route.odb
+route-top: $(TOP)/route.odb
+final-lane: $(LANE)/final.odb
+final-top: $(TOP)/final.odb
+
+# PLACED TIMING
+# $(call placed_report,LEVEL)
+define placed_report
+build/$(1)/place_timing.rpt: build/$(1)/place.odb flow/common/report_placed.tcl
+	$(call layout_script,$(1),flow/common/report_placed.tcl,build/$(1)/place_timing.log) \
+	  LAYOUT_IN=$(CURDIR)/build/$(1)/place.odb LAYOUT_SDC=$(CURDIR)/build/$(1)/place.sdc \
+	  LAYOUT_OUT=$(CURDIR)/$$@
+	@grep -E '^(clock|design|congestion)' $$@
+endef
+$(eval $(call placed_report,skew_lane))
+$(eval $(call placed_report,skew_tracker))
+
+place-lane: $(LANE)/place_timing.rpt
+place-top: $(TOP)/place_timing.rpt
+
+# LANE VIEWS
+# Each corner's Liberty is written in a session of its own, from constraints
+# without a driving cell, so the view carries neither the other corner's
+# clock-to-output nor the clock port's driver.
+$(LANE)/views.sdc: $(SDC_skew_lane)
+	grep -v set_driving_cell $< > $@
+
+# The views come from the finished lane. LANE_VIEW_STAGE=place gives the top
+# an early start from the placed lane, with ideal clocks inside it.
+LANE_VIEW_STAGE ?= final
+LANE_VIEW_DB := $(LANE)/$(LANE_VIEW_STAGE).odb
+$(LANE)/skew_lane_%.lib: $(LANE_VIEW_DB) $(LANE)/views.sdc flow/common/write_views.tcl
+	$(call layout_script,skew_lane,flow/common/write_views.tcl,$(LANE)/views_$*.log) \
+	  LAYOUT_IN=$(CURDIR)/$(LANE_VIEW_DB) LAYOUT_SDC=$(CURDIR)/$(LANE)/views.sdc \
+	  VIEW_ROUTED=$(if $(filter final route,$(LANE_VIEW_STAGE)),1,0) \
+	  VIEW_CORNER=$* LAYOUT_OUT=$(CURDIR)/$@
+
+$(LANE_LEF): $(LANE_VIEW_DB) flow/common/write_views.tcl
+	$(call layout_script,skew_lane,flow/common/write_views.tcl,$(LANE)/views_lef.log) \
+	  LAYOUT_IN=$(CURDIR)/$(LANE_VIEW_DB) VIEW_CORNER=lef LAYOUT_OUT=$(CURDIR)/$@
+
+views: $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_fast) $(LANE_LIB_typical)
+
+# PICTURES
+# The layout tool draws none, so OpenROAD draws them from the DEF.
+PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_FLAVOURS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS)
+build/%.png: build/%.odb flow/common/picture.tcl flow/common/picture_draw.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(wildcard $(LANE_LEF))' \
+	  PICTURE_DEF=build/$*.def PICTURE_OUT=$(CURDIR)/$@ \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > build/$*_picture.log 2>&1
+pictures: $(LANE)/place.png $(TOP)/place.png $(LANE)/final.png $(TOP)/final.png
+
+# CI
+ci-flow: place-lane views place-top final-top pictures
+ci: ci-flow
+
+clean-lane:
+	rm -rf $(LANE)
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

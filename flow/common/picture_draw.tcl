@@ -1,0 +1,11 @@
+gui::fit
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+set die [[ord::get_db_block] getDieArea]
+set width_um [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {max(0.05, $width_um / 1600.0)}] $::env(PICTURE_OUT)
+
+# PLACEMENT DENSITY
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+save_image -resolution [expr {max(0.05, $width_um / 1600.0)}] [file rootname $::env(PICTURE_OUT)]_density.png

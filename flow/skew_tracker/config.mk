@@ -1,0 +1,75 @@
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+include $(PROJECT_DIR)/flow/common/platform.mk
+include $(PROJECT_DIR)/flow/common/flow.mk
+
+export DESIGN_NAME = skew_tracker
+export DESIGN_NICKNAME = skew_tracker
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# NETLIST AND CONSTRAINTS
+LANE_DIR = $(PROJECT_DIR)/build/skew_lane
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/skew_tracker/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/skew_tracker.sdc
+
+# MACROS
+# The lanes' views come from the lane's own run, one Liberty file a corner.
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_DIR)/skew_lane.lef
+export ADDITIONAL_GDS = $(LANE_DIR)/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SLOW_CELL_LIBS) $(SRAM_LIBS) $(LANE_DIR)/skew_lane_slow.lib
+export FAST_LIB_FILES = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(LANE_DIR)/skew_lane_fast.lib
+
+# FLOORPLAN
+# The lanes stand in one row along the south edge, above a strip of top rows
+# for the sample buffers, and the band of SRAMs and top logic runs along the
+# north edge. Above the lanes only M7 is free, and it runs upright, so every
+# signal that runs along the row takes the gap under the band. All sizes are in um; x steps are multiples of 0.432 (eight
+# sites and nine M5 tracks), so every lane copy lands on the top's tracks.
+export LANE_CHANNEL = 10
+export BAND_GAP = 20
+export EDGE_MARGIN = 10.368
+export SOUTH_STRIP = 4.32
+export BAND_HEIGHT = 60
+export CORE_INSET = 1.08
+export MACRO_HALO = 2
+
+LANE_SIZE := $(shell awk '/^  SIZE/ {print $$2, $$4; exit}' $(LANE_DIR)/skew_lane.lef 2>/dev/null)
+LANE_PITCH := $(shell echo "$(LANE_SIZE)" | awk '{grid = 0.432; print grid * int(($$1 + $(LANE_CHANNEL)) / grid + 0.999)}')
+DIE_WIDTH := $(shell echo "$(LANE_SIZE)" | awk '{print 2 * $(EDGE_MARGIN) + 7 * $(LANE_PITCH) + $$1}')
+DIE_HEIGHT := $(shell echo "$(LANE_SIZE)" | awk '{rows = ($(SOUTH_STRIP) + $$2 + $(BAND_GAP) + $(BAND_HEIGHT)) / 0.27; print 0.27 * int(rows + 0.999)}')
+export LANE_PITCH
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
+  $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{print $$1 - $(CORE_INSET), $$2 - $(CORE_INSET)}')
+
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/skew_tracker/macros.tcl
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export PDN_TCL = $(PROJECT_DIR)/flow/skew_tracker/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/skew_tracker/pins.tcl
+export SCAN_CHAINS = 32
+export SCAN_BLOCKS = u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
+export SCAN_BLOCK_CHAINS = 4
+export SCAN_BLOCK_SUMMARY = $(LANE_DIR)/scan_chains.txt
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/skew_tracker/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/skew_tracker/cts_post.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/skew_tracker/final_pre.tcl

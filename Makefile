@@ -17,7 +17,7 @@ TOP := build/skew_tracker
 LANE_RESULTS := $(LANE)/orfs/results/asap7/skew_lane/base
 TOP_RESULTS := $(TOP)/orfs/results/asap7/skew_tracker/base
 
-.PHONY: all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
+.PHONY: ci all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
   cts-lane cts-top route-lane route-top final-lane final-top views pictures ci ci-flow \
   clean-lane clean-top FORCE
 all: place-lane final-lane views place-top final-top pictures
@@ -167,9 +167,20 @@ build/%.png: build/%.odb flow/common/picture.tcl flow/common/picture_draw.tcl
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > build/$*_picture.log 2>&1
 pictures: $(LANE)/place.png $(TOP)/place.png $(LANE)/final.png $(TOP)/final.png
 
+# The README's picture, committed; this rule is its generator.
+readme-picture: $(TOP)/final.odb flow/common/picture.tcl flow/common/picture_draw.tcl
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(wildcard $(LANE_LEF))' \
+	  PICTURE_DEF=$(TOP)/final.def PICTURE_OUT=$(CURDIR)/doc/pictures/skew_tracker.png \
+	  PICTURE_PIXELS=800 PICTURE_ONLY=1 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/readme_picture.log 2>&1
+
 # CI
 ci-flow: place-lane views place-top final-top pictures
-ci: ci-flow
+
+# Every CI step in order, past failures, ending with a count of steps.
+ci:
+	scripts/ci.sh
 
 clean-lane:
 	rm -rf $(LANE)

@@ -1,0 +1,74 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and the specified uncertainty; placed
+figures use ideal clocks, routed figures propagated clocks on the flow's own
+parasitic estimate. Every SRAM figure rests on the kit's typical-only views
+and is an estimate. Records of the runs follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow (gcells)
+     - router DRC
+     - area (um2)
+   * - R01
+     - lane
+     - synthesis
+     - +6 (estimate)
+     -
+     -
+     -
+     -
+     - 4,300 cells
+   * - R01
+     - top
+     - synthesis
+     - +2 (estimate)
+     -
+     -
+     -
+     -
+     - 48,852 with macros
+   * - R02
+     - top
+     - placement, band gap 10 um
+     -
+     -
+     -
+     - 829
+     -
+     -
+   * - R03
+     - lane
+     - route
+     - +23.9
+     - 0
+     - +10.1
+     - 1 at placement
+     - 0
+     - 4,941 cells
+   * - R03
+     - top
+     - route
+     - +32.9
+     - 0
+     - +4.2
+     - 31 at placement
+     - 0
+     - 5,304 cells, 60,292 macros
+
+Records
+=======
+
+- ``r01_first_synthesis.rst``: cell counts and the choice of ``BUTTERFLIES``.
+- ``r02_band_gap.rst``: the gap under the band, from 10 to 20 um.
+- ``r03_first_route.rst``: the first routed pass of both levels.

@@ -109,3 +109,8 @@ reason = "the clock gates of the lane sit at the top, so test_mode has no load i
 workload = "test=workload"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan segments that run on different clocks, so each segment shifts on its own edge"

@@ -125,3 +125,8 @@ sources.VSS = [
     ["M9", 385.0, 15.0], ["M9", 385.0, 65.0], ["M9", 385.0, 115.0], ["M9", 385.0, 165.0], ["M9", 385.0, 215.0],
     ["M9", 435.0, 15.0], ["M9", 435.0, 65.0], ["M9", 435.0, 115.0], ["M9", 435.0, 165.0], ["M9", 435.0, 215.0],
 ]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan segments that run on different clocks, so each segment shifts on its own edge"

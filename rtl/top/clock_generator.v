@@ -140,6 +140,20 @@ end
 
 assign lane_stopped = ~lane_pending;
 
+// CHECK OF THE GATE WINDOW
+// The constraints give the clk_quarter readers of lane_pending four clk_core
+// periods, which holds only while it loads at clk_quarter edges alone.
+reg [7:0] pending_before;
+reg       boundary_before;
+
+always @(posedge top_clk_core) begin
+    pending_before <= lane_pending;
+    boundary_before <= quarter_boundary;
+    if (rst_core_n && !boundary_before) begin
+        assert (lane_pending == pending_before) else $error("lane_pending changed away from a clk_quarter edge");
+    end
+end
+
 // SLOT OF THE TAP-SET LOOKUPS
 // Slot 0 is the clk_half cycle that starts at a clk_quarter edge.
 always @(posedge clk_half) begin

@@ -155,6 +155,8 @@ $(LANE_LEF): $(LANE_VIEW_DB) flow/common/write_views.tcl
 	$(call layout_script,skew_lane,flow/common/write_views.tcl,$(LANE)/views_lef.log) \
 	  LAYOUT_IN=$(CURDIR)/$(LANE_VIEW_DB) VIEW_CORNER=lef LAYOUT_OUT=$(CURDIR)/$@
 
+include flow/common/equivalence.mk
+
 views: $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_fast) $(LANE_LIB_typical)
 
 # PICTURES

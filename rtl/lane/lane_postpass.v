@@ -53,11 +53,12 @@ module lane_postpass #(
     reg [5:0]         next_bin;
     reg               sum_valid;
     reg [5:0]         sum_index;
-    reg [32:0]        power_sum;
+    reg [19:0]        power_scaled;     // power >> 13
     reg signed [32:0] tone_re_sum;
     reg signed [32:0] tone_im_sum;
 
     wire bin_zero = (next_bin == 6'd0);
+    wire [32:0] power_full = {1'b0, square_0} + {1'b0, square_1};
 
     always @(posedge clk_half) begin
         if (!rst_half_n) begin
@@ -83,17 +84,16 @@ module lane_postpass #(
         end
         if (square_hit) begin
             if (bin_zero) begin
-                power_sum <= {1'b0, square_0};
+                power_scaled <= {1'b0, square_0[31:13]};
                 tone_re_sum <= {square_2[31], square_2};
                 tone_im_sum <= 33'sd0;
             end else begin
-                power_sum <= square_0 + square_1;
+                power_scaled <= power_full[32:13];
             end
         end
     end
 
     // SCALE AND CLAMP
-    wire [19:0]        power_scaled = power_sum[32:13];
     wire signed [19:0] tone_re_scaled = tone_re_sum[32:13];
     wire signed [19:0] tone_im_scaled = tone_im_sum[32:13];
 

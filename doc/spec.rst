@@ -360,6 +360,11 @@ is stopped while armed goes idle only after its next eight valid words. The top 
 state load for a stopped lane and delivers it in the first ``clk_quarter``
 cycle after the lane's gates open again.
 
+A strobe can still reach a lane in the last ``clk_quarter`` cycle before its
+gates close, so the lane's ``interp_valid`` may stay high while it is stopped.
+The top therefore takes a lane's ``tone_valid`` and ``interp_valid`` only at an
+edge that follows one that the lane's gates passed.
+
 Lane schedule
 -------------
 

@@ -21,7 +21,7 @@ always @(posedge clk_quarter) begin
     if (!rst_quarter_n) begin
         input_present <= 4'b0000;
     end else begin
-        input_present <= tone_valid & tone_present & ~lane_stopped;
+        input_present <= tone_valid & tone_present;
     end
 end
 

@@ -88,6 +88,8 @@ wire [7:0]   tone_present;
 wire [7:0]   error_valid;
 wire [159:0] error_phase;
 wire [7:0]   interp_valid;
+wire [7:0]   tone_strobe;                // tone_valid and interp_valid, new this edge
+wire [7:0]   interp_strobe;
 wire [127:0] interp_phase;
 wire [511:0] state_saved;
 wire [7:0]   state_locked;
@@ -217,10 +219,10 @@ register_file u_regs (
     .cfg_reload_depth   (cfg_reload_depth),
     .state_idle         (state_idle),
     .lane_idle          (lane_idle),
-    .tone_valid         (tone_valid),
+    .tone_valid         (tone_strobe),
     .tone_phase         (tone_phase),
     .tone_present       (tone_present),
-    .interp_valid       (interp_valid),
+    .interp_valid       (interp_strobe),
     .interp_phase       (interp_phase),
     .state_locked       (state_locked),
     .frozen_bank        (frozen_bank),
@@ -836,7 +838,7 @@ tapset_lookup u_tapset0 (
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
     .half_slot        (half_slot),
-    .interp_valid     (interp_valid[1:0]),
+    .interp_valid     (interp_strobe[1:0]),
     .interp_phase     (interp_phase[31:0]),
     .fw_req           (tapset_fw_req[0]),
     .fw_write         (tapset_fw_write),
@@ -869,7 +871,7 @@ tapset_lookup u_tapset1 (
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
     .half_slot        (half_slot),
-    .interp_valid     (interp_valid[3:2]),
+    .interp_valid     (interp_strobe[3:2]),
     .interp_phase     (interp_phase[63:32]),
     .fw_req           (tapset_fw_req[1]),
     .fw_write         (tapset_fw_write),
@@ -902,7 +904,7 @@ tapset_lookup u_tapset2 (
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
     .half_slot        (half_slot),
-    .interp_valid     (interp_valid[5:4]),
+    .interp_valid     (interp_strobe[5:4]),
     .interp_phase     (interp_phase[95:64]),
     .fw_req           (tapset_fw_req[2]),
     .fw_write         (tapset_fw_write),
@@ -935,7 +937,7 @@ tapset_lookup u_tapset3 (
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
     .half_slot        (half_slot),
-    .interp_valid     (interp_valid[7:6]),
+    .interp_valid     (interp_strobe[7:6]),
     .interp_phase     (interp_phase[127:96]),
     .fw_req           (tapset_fw_req[3]),
     .fw_write         (tapset_fw_write),
@@ -967,7 +969,7 @@ combiner u_combiner0 (
     .clk_quarter   (clk_quarter),
     .rst_quarter_n (rst_quarter_n),
     .lane_stopped  (lane_stopped[3:0]),
-    .tone_valid    (tone_valid[3:0]),
+    .tone_valid    (tone_strobe[3:0]),
     .tone_phase    (tone_phase[63:0]),
     .tone_present  (tone_present[3:0]),
     .error_valid   (error_valid[3:0]),
@@ -978,7 +980,7 @@ combiner u_combiner1 (
     .clk_quarter   (clk_quarter),
     .rst_quarter_n (rst_quarter_n),
     .lane_stopped  (lane_stopped[7:4]),
-    .tone_valid    (tone_valid[7:4]),
+    .tone_valid    (tone_strobe[7:4]),
     .tone_phase    (tone_phase[127:64]),
     .tone_present  (tone_present[7:4]),
     .error_valid   (error_valid[7:4]),
@@ -990,9 +992,9 @@ state_recovery u_recovery0 (
     .clk_quarter      (clk_quarter),
     .rst_quarter_n    (rst_quarter_n),
     .lane_stopped     (lane_stopped[3:0]),
-    .tone_valid       (tone_valid[3:0]),
+    .tone_valid       (tone_strobe[3:0]),
     .tone_present     (tone_present[3:0]),
-    .interp_valid     (interp_valid[3:0]),
+    .interp_valid     (interp_strobe[3:0]),
     .state_locked     (state_locked[3:0]),
     .state_saved      (state_saved[255:0]),
     .state_load       (state_load[3:0]),
@@ -1024,9 +1026,9 @@ state_recovery u_recovery1 (
     .clk_quarter      (clk_quarter),
     .rst_quarter_n    (rst_quarter_n),
     .lane_stopped     (lane_stopped[7:4]),
-    .tone_valid       (tone_valid[7:4]),
+    .tone_valid       (tone_strobe[7:4]),
     .tone_present     (tone_present[7:4]),
-    .interp_valid     (interp_valid[7:4]),
+    .interp_valid     (interp_strobe[7:4]),
     .state_locked     (state_locked[7:4]),
     .state_saved      (state_saved[511:256]),
     .state_load       (state_load[7:4]),
@@ -1054,6 +1056,20 @@ sram_1p_256x64 u_state_ram1 (
     .read_data    (state_ram_read_data[127:64])
 );
 
+// LANE STROBES
+// A lane's clk_quarter outputs change only on the edges that its gates pass,
+// so a valid seen at a top edge is new only if the lane took the edge before.
+// A lane stopped right after a strobe would otherwise hold it high and be
+// counted again at every edge until it runs.
+reg  [7:0] lane_clocked;
+
+assign tone_strobe = tone_valid & lane_clocked;
+assign interp_strobe = interp_valid & lane_clocked;
+
+always @(posedge clk_quarter) begin
+    lane_clocked <= ~lane_stopped;
+end
+
 // COUPLED-LOOP LATENCY
 // After a present tone from a running lane, that lane's interp_valid must
 // come within 7 clk_quarter cycles. A lane that stops meanwhile has its error
@@ -1064,9 +1080,9 @@ integer    loop_lane;
 
 always @(posedge clk_quarter) begin
     for (loop_lane = 0; loop_lane < 8; loop_lane = loop_lane + 1) begin
-        if (!rst_quarter_n | lane_stopped[loop_lane] | interp_valid[loop_lane]) begin
+        if (!rst_quarter_n | lane_stopped[loop_lane] | interp_strobe[loop_lane]) begin
             loop_waiting[loop_lane] <= 1'b0;
-        end else if (tone_valid[loop_lane] & tone_present[loop_lane]) begin
+        end else if (tone_strobe[loop_lane] & tone_present[loop_lane]) begin
             loop_waiting[loop_lane] <= 1'b1;
             loop_cycles[3*loop_lane +: 3] <= 3'd1;
         end else if (loop_waiting[loop_lane]) begin

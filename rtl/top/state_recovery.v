@@ -59,8 +59,8 @@ reg [3:0] save_pending;
 reg [5:0] reload_slot [0:3];
 
 wire [3:0] lane_running = ~lane_stopped;
-wire [3:0] dropout = tone_valid & lane_running & ~tone_present & last_present;
-wire [3:0] save_request = interp_valid & lane_running & state_locked;
+wire [3:0] dropout = tone_valid & ~tone_present & last_present;
+wire [3:0] save_request = interp_valid & state_locked;
 
 // ARBITER
 

@@ -618,8 +618,23 @@ band along the north edge.
   faces its logic. No macro is turned by 90 degrees.
 - Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 
-The outline is fixed from the first synthesis; its derivation is in the
-floorplan notes.
+The outline follows from the first synthesis (run R01 in ``runs/``):
+
+- The lane synthesized to 30,663 cells and 4,300 um2 of cell area. At 68%
+  starting utilization that is 6,324 um2 of core, which we shape 3.1 times
+  as tall as wide (45.2 x 140.0 um), so eight lanes and their channels fill
+  the south row. With a 1.08 um core margin the lane is 47.3 x 142.2 um.
+- Lane pitch: 47.3 um plus a 10 um channel, rounded up to 0.432 um (eight
+  placement sites and nine M5 tracks, so every lane copy lands on the top's
+  tracks), gives 57.456 um and channels of 10.1 um. With a 10.368 um margin at
+  each end the die is 2 x 10.368 + 7 x 57.456 + 47.327 = 470.3 um wide.
+- Height: the 4.32 um south strip, the 142.2 um lane, a 20 um gap under the
+  band and the 60 um band give 226.5 um on the 0.27 um row grid.
+
+The die is therefore 470.3 x 226.5 um, 2.08 times as wide as tall. The gap
+under the band is wider than the plan's first 10 um because the top's
+signals along the row can use only that gap and M7 above the lanes (run R02).
+
 
 Lane port budgets
 =================

@@ -23,10 +23,10 @@ apply to it, and the lane channels stay at 10.1 um.
      - die (um)
    * - 10
      - 829
-     - 470.0 x 216.2
+     - 470.3 x 216.5
    * - 20
      - 35
-     - 470.0 x 226.2
+     - 470.3 x 226.5
 
 A second fix came from the same runs: M8 power straps 0.4 um apart gave 28
 spacing violations between VDD and VSS, and 1.0 um gave none.

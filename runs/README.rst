@@ -66,9 +66,20 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 5,304 cells, 60,292 macros
 
+   * - R04
+     - lane
+     - whole sign-off on R03
+     - +33.1
+     - 0
+     - +5.7
+     -
+     - 0
+     - 4,903 cells
+
 Records
 =======
 
 - ``r01_first_synthesis.rst``: cell counts and the choice of ``BUTTERFLIES``.
 - ``r02_band_gap.rst``: the gap under the band, from 10 to 20 um.
 - ``r03_first_route.rst``: the first routed pass of both levels.
+- ``r04_lane_signoff.rst``: the first whole sign-off of the lane.

@@ -34,3 +34,13 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 # EQUIVALENCE
 # $(call prove_equal,JOB)
 prove_equal = $(EQCHECK) --config $(1)
+
+# FUNCTION CHECKS
+# Options of the simulator for the four-state and scan shift runs of
+# scripts/checks_function.mk. The kit's cell models run without their specify
+# blocks, and a run takes at most four threads.
+# $(call sim_libraries,FILES) reads the files as libraries, so only the cells
+# that the design uses are elaborated.
+sim_libraries = $(addprefix -v ,$(1))
+sim_define = +define+$(1)
+SIM_CHECK_OPTIONS = -nospecify --threads 4

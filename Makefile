@@ -6,6 +6,8 @@ BUTTERFLIES ?= 3
 export PROJECT_DIR := $(CURDIR)
 include flow/common/platform.mk
 include tools/tools.mk
+include scripts/checks_function.mk
+include scripts/checks_timing.mk
 
 SDC_skew_lane ?= constraints/skew_lane.sdc
 SDC_skew_tracker ?= constraints/skew_tracker.sdc

@@ -154,6 +154,14 @@ if {$mode eq "func"} {
     set_input_delay {*}$core_outside -min 0 $scan_inputs
     set_output_delay {*}$core_outside -max 100 $scan_outputs
     set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+    # The chain ends reach only scan flops' SI pins and the last flops' QN,
+    # and scan_en = 0 holds every scan multiplexer on D in this mode. The
+    # lanes' timing views cannot carry that case, so their scan_in arcs would
+    # time a path across the die that does nothing in func. Setup is left to
+    # shift; hold stays.
+    set_false_path -setup -from $scan_inputs
+    set_false_path -setup -to $scan_outputs
 } else {
     # In shift the tester drives and strobes every pin against scan_clk, with
     # half the period on each side less the capture side's uncertainty.

@@ -53,3 +53,7 @@ foreach inst [$block getInsts] {
 
 set others [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^(DFF|ASYNC_DFF)}]]
 utl::info FLW 103 "scan swap: $swapped flops replaced, $others other flops left as they are"
+
+# The swap recreates the flops, so constraints that name them (the gate
+# window's multicycle) are read again, or the flow drops them.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

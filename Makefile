@@ -19,7 +19,7 @@ TOP := build/skew_tracker
 LANE_RESULTS := $(LANE)/orfs/results/asap7/skew_lane/base
 TOP_RESULTS := $(TOP)/orfs/results/asap7/skew_tracker/base
 
-.PHONY: ci all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
+.PHONY: ci signoff all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
   cts-lane cts-top route-lane route-top final-lane final-top views pictures ci ci-flow \
   clean-lane clean-top FORCE
 all: place-lane final-lane views place-top final-top pictures
@@ -181,6 +181,13 @@ readme-picture: $(TOP)/final.odb flow/common/picture.tcl flow/common/picture_dra
 
 # CI
 ci-flow: place-lane views place-top final-top pictures
+
+# Whole sign-off of both levels and our own checks, outside CI. The lane
+# runs first, since the top's run needs its verdict.
+signoff: all clock-report flat-timing checks-function
+	signoff run signoff/skew_lane.toml -j 4 --out build/signoff/skew_lane; lane=$$?; \
+	signoff run signoff/skew_tracker.toml -j 4 --out build/signoff/skew_tracker; top=$$?; \
+	exit $$((lane | top))
 
 # Every CI step in order, past failures, ending with a count of steps.
 ci:

@@ -66,6 +66,11 @@ sed -e 's/export CORE_UTILIZATION = 68/export CORE_UTILIZATION = 75/' flow/skew_
 step floorplan-bad-input must_fail python3 scripts/check_floorplan.py skew_lane \
     build/skew_lane/place.def "$OUT/bad_lane_config.mk" --scan
 
+# OWN CHECKS ON THE RTL AND THE ROUTED NETLISTS
+step four-state make --no-print-directory four-state
+step scan-shift make --no-print-directory scan-shift
+step slvt-share make --no-print-directory slvt-share
+
 # EQUIVALENCE OF THE LAST NETLISTS
 step equivalence-lane make --no-print-directory equivalence-lane
 step equivalence-top make --no-print-directory equivalence-top

@@ -76,6 +76,25 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 4,903 cells
 
+   * - R05
+     - top
+     - route
+     - +47.5
+     - 0
+     - -4.2
+     -
+     - 0
+     - 45,452 cells
+   * - R05
+     - lane
+     - route
+     - +17.3
+     - 0
+     - +8.6
+     -
+     - 0
+     - 34,589 cells
+
 Records
 =======
 
@@ -83,3 +102,5 @@ Records
 - ``r02_band_gap.rst``: the gap under the band, from 10 to 20 um.
 - ``r03_first_route.rst``: the first routed pass of both levels.
 - ``r04_lane_signoff.rst``: the first whole sign-off of the lane.
+- ``r05_gate_window_and_chain_ends.rst``: the dropped multicycle and the
+  scan chain ends in ``func``.

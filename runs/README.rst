@@ -95,6 +95,16 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 34,589 cells
 
+   * - R06
+     - top
+     - whole sign-off on R05
+     - +49.2
+     - 0
+     - -3.0
+     -
+     - 0
+     - 39,161 placed cells
+
 Records
 =======
 
@@ -104,3 +114,4 @@ Records
 - ``r04_lane_signoff.rst``: the first whole sign-off of the lane.
 - ``r05_gate_window_and_chain_ends.rst``: the dropped multicycle and the
   scan chain ends in ``func``.
+- ``r06_top_signoff.rst``: the first whole sign-off of the top.

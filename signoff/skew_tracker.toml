@@ -130,3 +130,15 @@ sources.VSS = [
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan segments that run on different clocks, so each segment shifts on its own edge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only scan flops' SI pins, which scan_en = 0 holds off in func; its setup is timed in shift alone"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are ignored as the interface description states"

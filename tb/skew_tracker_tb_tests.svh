@@ -1,0 +1,736 @@
+  // COMMON STEPS
+  task automatic start_run(string case_name, bit with_prewrite);
+    load_all(case_name);
+    initial_reset();
+    scoreboard_on = 1'b1;
+    if (with_prewrite) begin
+      prewrite_on = 1'b1;
+      fork
+        prewriter();
+      join_none
+    end
+  endtask
+
+  task automatic wait_prewrites();
+    int waited;
+    waited = 0;
+    while (prewrite_queue.size() > 0 || write_busy) begin
+      wait_half_cycles(2);
+      if (++waited > 4000) begin
+        error("tap-set writes did not finish");
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_lanes(logic [7:0] lanes);
+    predict_first_round();
+    wait_prewrites();
+    register_write(LANE_RUN_ADDRESS, {24'h0, lanes});
+  endtask
+
+  task automatic stop_lane(int lane);
+    register_write(LANE_RUN_ADDRESS, {24'h0, lane_run & ~(8'h01 << lane)});
+    wait_idle(8'h01 << lane);
+  endtask
+
+  task automatic start_lane(int lane);
+    register_write(LANE_RUN_ADDRESS, {24'h0, lane_run | (8'h01 << lane)});
+  endtask
+
+  // The four phases of a carrier sum to a constant while its errors sum to
+  // zero. Truncation of each phase can take up to 3 off the sum.
+  task automatic check_carrier_sums(string what);
+    logic [31:0] data;
+    logic [15:0] sum;
+    for (int carrier = 0; carrier < carrier_count; carrier++) begin
+      sum = 16'h0;
+      for (int slot = 0; slot < slot_count; slot++) begin
+        register_read(lane_interp_address(4 * carrier + slot), data);
+        sum += data[15:0];
+      end
+      if (sum != 16'h0 && sum < 16'hFFFD) begin
+        error($sformatf("%s: carrier %0d interpolator phases sum to 0x%04h", what, carrier, sum));
+      end
+    end
+  endtask
+
+  // Reads bins of a lane's frozen bank and compares them with a number of
+  // blocks of its case. LANE_BANK before and after tells whether a swap
+  // came in between, in which case the comparison is skipped.
+  int accumulator_wait = 0;
+
+  task automatic check_bank(int lane, int blocks, int bin_count, bit both_halves);
+    logic [31:0] bank_before;
+    logic [31:0] bank_after;
+    logic [31:0] data [64][2];
+    logic [63:0] expected;
+    int bin;
+    int order [64];
+    register_read(lane_bank_address(lane), bank_before);
+    for (int index = 0; index < bins_per_block; index++) order[index] = index;
+    for (int index = 0; index < bins_per_block; index++) begin
+      int other;
+      int swap;
+      other = index + random_below(64 - index);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    for (int index = 0; index < bin_count; index++) begin
+      bin = order[index];
+      for (int half = 1; half >= 0; half--) begin
+        if (half == 0 && !both_halves) continue;
+        register_read(accumulator_address(lane, bin, half), data[bin][half]);
+        if (read_wait > accumulator_wait) accumulator_wait = read_wait;
+      end
+    end
+    register_read(lane_bank_address(lane), bank_after);
+    if (bank_after[15:8] != bank_before[15:8]) begin
+      note($sformatf("lane %0d: bank swapped during the reads, not compared", lane));
+      return;
+    end
+    // every block of the bank started on the same word, one of the eight
+    for (int word = 0; word < lane_count; word++) begin
+      bit matched;
+      matched = 1'b1;
+      for (int index = 0; index < bin_count; index++) begin
+        bin = order[index];
+        expected = accumulated_word(lane, word, bin, blocks);
+        if (data[bin][1] !== expected[63:32] || both_halves && data[bin][0] !== expected[31:0]) matched = 1'b0;
+      end
+      if (matched) return;
+    end
+    for (int index = 0; index < bin_count; index++) begin
+      bin = order[index];
+      expected = accumulated_word(lane, lane_word[lane], bin, blocks);
+      if (data[bin][1] !== expected[63:32] || both_halves && data[bin][0] !== expected[31:0]) begin
+        error($sformatf("lane %0d bin %0d: frozen bank holds 0x%08h_%08h, expected 0x%016h (%0d blocks from word %0d)",
+                        lane, bin, data[bin][1], both_halves ? data[bin][0] : 32'h0, expected, blocks,
+                        lane_word[lane]));
+      end
+    end
+  endtask
+
+  task automatic wait_swaps(int lane, int swaps);
+    logic [31:0] data;
+    for (int poll = 0; poll < 400; poll++) begin
+      register_read(lane_bank_address(lane), data);
+      if (data[15:8] >= swaps) return;
+      wait_half_cycles(30);
+    end
+    error($sformatf("lane %0d: bank swap %0d did not come", lane, swaps));
+  endtask
+
+  // WORKLOAD
+  localparam int MEASURE_ROUNDS = 6;
+
+  task automatic test_workload();
+    real measure_start;
+    real measure_end;
+    real idle_start;
+    real idle_end;
+    int updates_before;
+    int updates_after;
+    logic [31:0] data;
+    logic [31:0] interp_before [8];
+
+    start_run("skew", 1'b1);
+    run_lanes(8'hFF);
+    wait_rounds(0, 1);
+
+    // measurement window at full load
+    measure_start = $realtime;
+    measuring = 1'b1;
+    for (int round = 0; round < MEASURE_ROUNDS; round++) begin
+      wait_rounds(0, 1);
+      if (round % 2 == 0) check_lane_registers(8'hFF);
+    end
+    wait_half_cycles(8);
+    measuring = 1'b0;
+    measure_end = $realtime;
+
+    // idle window with the register port live
+    register_write(LANE_RUN_ADDRESS, 32'h0);
+    wait_idle(8'hFF);
+    wait_half_cycles(20);
+    for (int lane = 0; lane < lane_count; lane++) register_read(lane_interp_address(lane), interp_before[lane]);
+    updates_before = 0;
+    for (int lane = 0; lane < lane_count; lane++) updates_before += updates_seen[lane] + reloads_seen[lane];
+    idle_start = $realtime;
+    for (int poll = 0; poll < subset_count; poll++) begin
+      read_expect(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, OKAY, "idle window");
+      read_expect(LANE_STATUS_ADDRESS, 32'h0000_00FF, 32'h0000_00FF, OKAY, "idle window");
+      read_expect(lane_interp_address(poll % 8), interp_before[poll % 8], 32'h0000_FFFF, OKAY,
+                  "loop holding in the idle window");
+      wait_half_cycles(40);
+    end
+    idle_end = $realtime;
+    updates_after = 0;
+    for (int lane = 0; lane < lane_count; lane++) updates_after += updates_seen[lane] + reloads_seen[lane];
+    if (updates_after != updates_before) error("tap-set updates in the idle window");
+    if (longest_interval == 0) error("no block interval was measured");
+
+    $display("FIGURE block_half_cycles %0d", longest_interval);
+    $display("FIGURE measure_start_ns %0.3f", measure_start);
+    $display("FIGURE measure_end_ns %0.3f", measure_end);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_aborted;
+    bit read_aborted;
+    logic [15:0] address;
+    logic [3:0] strobe;
+    logic [15:0] writable [7];
+    logic [31:0] writable_mask [7];
+    logic [15:0] unmapped [8];
+    logic [63:0] word_before;
+
+    initial_reset();
+    writable = '{LANE_RUN_ADDRESS, BLOCK_PERIOD_ADDRESS, LOOP_GAIN_ADDRESS, TONE_THRESHOLD_ADDRESS,
+                 LOCK_THRESHOLD_ADDRESS, BANK_BLOCKS_ADDRESS, RELOAD_DEPTH_ADDRESS};
+    writable_mask = '{32'h0000_00FF, 32'h0000_FFFF, 32'h0000_0F0F, 32'h0000_FFFF,
+                      32'h000F_FFFF, 32'h0000_00FF, 32'h0000_003F};
+    unmapped = '{16'h0024, 16'h0030, 16'h00FC, 16'h0180, 16'h0FFC, 16'h5000, 16'h8000, 16'hFFFC};
+
+    // reset values
+    read_expect(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID");
+    read_expect(16'h0003, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID with low address bits set");
+    read_expect(LANE_RUN_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_RUN reset");
+    read_expect(LANE_STATUS_ADDRESS, 32'h0000_00FF, 32'hFFFF_FFFF, OKAY, "LANE_STATUS reset");
+    read_expect(BLOCK_PERIOD_ADDRESS, 32'd200, 32'hFFFF_FFFF, OKAY, "BLOCK_PERIOD reset");
+    read_expect(LOOP_GAIN_ADDRESS, 32'h0000_0A04, 32'hFFFF_FFFF, OKAY, "LOOP_GAIN reset");
+    read_expect(TONE_THRESHOLD_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "TONE_THRESHOLD reset");
+    read_expect(LOCK_THRESHOLD_ADDRESS, 32'd3072, 32'hFFFF_FFFF, OKAY, "LOCK_THRESHOLD reset");
+    read_expect(BANK_BLOCKS_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "BANK_BLOCKS reset");
+    read_expect(RELOAD_DEPTH_ADDRESS, 32'd0, 32'hFFFF_FFFF, OKAY, "RELOAD_DEPTH reset");
+    for (int lane = 0; lane < lane_count; lane++) begin
+      read_expect(lane_tone_address(lane), 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_TONE reset");
+      read_expect(lane_interp_address(lane), 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_INTERP reset");
+      read_expect(lane_bank_address(lane), 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_BANK reset");
+      read_expect(lane_states_address(lane), 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_STATES reset");
+    end
+
+    // every writable bit, then zero with the clamps
+    for (int index = 1; index < writable_count; index++) begin
+      address = writable[index];
+      register_write(address, 32'hFFFF_FFFF);
+      read_expect(address, configuration_value(address), 32'hFFFF_FFFF, OKAY, "all ones written");
+      if ((configuration_value(address) & ~writable_mask[index]) != 0) error("mirror mask");
+      register_write(address, 32'h0);
+      read_expect(address, configuration_value(address), 32'hFFFF_FFFF, OKAY, "zero written");
+    end
+    read_expect(BLOCK_PERIOD_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "BLOCK_PERIOD 0 stored as 16");
+    read_expect(BANK_BLOCKS_ADDRESS, 32'd1, 32'hFFFF_FFFF, OKAY, "BANK_BLOCKS 0 stored as 1");
+
+    // clamps
+    register_write(BLOCK_PERIOD_ADDRESS, 32'd15);
+    read_expect(BLOCK_PERIOD_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "BLOCK_PERIOD 15");
+    register_write(BLOCK_PERIOD_ADDRESS, 32'd17);
+    read_expect(BLOCK_PERIOD_ADDRESS, 32'd17, 32'hFFFF_FFFF, OKAY, "BLOCK_PERIOD 17");
+    register_write(BANK_BLOCKS_ADDRESS, 32'd17);
+    read_expect(BANK_BLOCKS_ADDRESS, 32'd17, 32'hFFFF_FFFF, OKAY, "BANK_BLOCKS 17");
+    register_write(BANK_BLOCKS_ADDRESS, 32'd31);
+    read_expect(BANK_BLOCKS_ADDRESS, 32'd31, 32'hFFFF_FFFF, OKAY, "BANK_BLOCKS 31");
+    register_write(BANK_BLOCKS_ADDRESS, 32'd5);
+    read_expect(BANK_BLOCKS_ADDRESS, 32'd5, 32'hFFFF_FFFF, OKAY, "BANK_BLOCKS 5");
+
+    // byte strobes on random values
+    for (int trial = 0; trial < 24; trial++) begin
+      int index;
+      index = 1 + random_below(6);
+      address = writable[index];
+      data = {16'(random_below(65536)), 16'(random_below(65536))};
+      if (address == BLOCK_PERIOD_ADDRESS) data[31:16] = 16'h0;
+      if (address == BANK_BLOCKS_ADDRESS) data[31:8] = 24'h0;
+      strobe = 4'(random_below(16));
+      write_expect(address, data, strobe, OKAY);
+      configuration_written(address, data, strobe);
+      read_expect(address, configuration_value(address), 32'hFFFF_FFFF, OKAY,
+                  $sformatf("strobe %b on 0x%04h", strobe, address));
+    end
+
+    // LANE_RUN, stopped again at once
+    register_write(LANE_RUN_ADDRESS, 32'h0000_00A5);
+    read_expect(LANE_RUN_ADDRESS, 32'h0000_00A5, 32'hFFFF_FFFF, OKAY, "LANE_RUN");
+    register_write(LANE_RUN_ADDRESS, 32'h0);
+    read_expect(LANE_RUN_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_RUN cleared");
+    wait_idle(8'hFF);
+
+    // read-only locations
+    write_expect(ID_ADDRESS, 32'h1234_5678, 4'hF, SLVERR);
+    read_expect(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID after a write");
+    write_expect(LANE_STATUS_ADDRESS, 32'h0, 4'hF, SLVERR);
+    for (int lane = 0; lane < lane_count; lane += 3) begin
+      write_expect(lane_tone_address(lane), 32'hFFFF_FFFF, 4'hF, SLVERR);
+      write_expect(lane_interp_address(lane), 32'hFFFF_FFFF, 4'hF, SLVERR);
+      write_expect(lane_bank_address(lane), 32'hFFFF_FFFF, 4'hF, SLVERR);
+      write_expect(lane_states_address(lane), 32'hFFFF_FFFF, 4'hF, SLVERR);
+      read_expect(lane_interp_address(lane), 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_INTERP after a write");
+    end
+    write_expect(accumulator_address(3, 9, 0), 32'h0, 4'hF, SLVERR);
+    write_expect(state_address(6, 2, 1), 32'h0, 4'hF, SLVERR);
+
+    // unmapped addresses
+    foreach (unmapped[index]) begin
+      read_expect(unmapped[index], 32'h0, 32'hFFFF_FFFF, SLVERR, "unmapped read");
+      write_expect(unmapped[index], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      read_expect(lane_interp_address(lane), 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_INTERP after unmapped writes");
+    end
+
+    // a partial tap-set write is refused and leaves the word
+    tapset_write(1, 77, 64'h0123_4567_89AB_CDEF);
+    write_expect(tapset_address(1, 77, 0), 32'hFFFF_FFFF, 4'h7, SLVERR);
+    write_expect(tapset_address(1, 77, 1), 32'hFFFF_FFFF, 4'hE, SLVERR);
+    read_expect(tapset_address(1, 77, 0), 32'h89AB_CDEF, 32'hFFFF_FFFF, OKAY, "tap-set word after partial writes");
+    read_expect(tapset_address(1, 77, 1), 32'h0123_4567, 32'hFFFF_FFFF, OKAY, "tap-set word after partial writes");
+
+    // a read and a write in the same cycle: the write goes first
+    for (int trial = 0; trial < slot_count; trial++) begin
+      address = (trial % 2 == 0) ? LOCK_THRESHOLD_ADDRESS : TONE_THRESHOLD_ADDRESS;
+      data = 32'(random_below(65536) + 100);
+      fork
+        axi_write(address, data, 4'hF, write_response, write_aborted);
+        axi_read(address, read_data, read_response, read_aborted);
+      join
+      if (write_response !== OKAY || read_response !== OKAY) error("read beside a write was refused");
+      configuration_written(address, data, 4'hF);
+      if (read_data !== configuration_value(address)) begin
+        error($sformatf("read beside a write of 0x%04h returned 0x%08h, expected the new 0x%08h",
+                        address, read_data, configuration_value(address)));
+      end
+    end
+
+    // address and data apart, in either order
+    axi_write_split(RELOAD_DEPTH_ADDRESS, 32'd9, 4'hF, 0, 3, write_response, write_aborted);
+    if (write_response !== OKAY) error("write with late data refused");
+    configuration_written(RELOAD_DEPTH_ADDRESS, 32'd9, 4'hF);
+    read_expect(RELOAD_DEPTH_ADDRESS, 32'd9, 32'hFFFF_FFFF, OKAY, "write with late data");
+    axi_write_split(RELOAD_DEPTH_ADDRESS, 32'd33, 4'hF, 4, 0, write_response, write_aborted);
+    if (write_response !== OKAY) error("write with late address refused");
+    configuration_written(RELOAD_DEPTH_ADDRESS, 32'd33, 4'hF);
+    read_expect(RELOAD_DEPTH_ADDRESS, 32'd33, 32'hFFFF_FFFF, OKAY, "write with late address");
+
+    // the port reset restores every register
+    pulse_resets(1'b0, 1'b1);
+    wait_half_cycles(4);
+    read_expect(LOOP_GAIN_ADDRESS, 32'h0000_0A04, 32'hFFFF_FFFF, OKAY, "LOOP_GAIN after s_axi_aresetn");
+    read_expect(RELOAD_DEPTH_ADDRESS, 32'd0, 32'hFFFF_FFFF, OKAY, "RELOAD_DEPTH after s_axi_aresetn");
+    read_expect(BANK_BLOCKS_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "BANK_BLOCKS after s_axi_aresetn");
+  endtask
+
+  // SPECTRUM
+  task automatic test_spectrum();
+    logic [31:0] data;
+    int base_wait;
+    int full_lane;
+
+    start_run("skew", 1'b1);
+    gap_percent = 10;
+    register_write(BANK_BLOCKS_ADDRESS, 32'd3);
+    // an accumulator read with the lanes stopped sets the base, because the
+    // SRAM adds its own latency to a register read
+    read_expect(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID");
+    register_read(accumulator_address(0, 0, 1), data);
+    base_wait = read_wait;
+    run_lanes(8'hFF);
+
+    // three swaps of three blocks each, where the reads of one pass can
+    // span several more swaps
+    for (int swap = 1; swap <= 3; swap++) begin
+      wait_swaps(0, swap);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        register_read(lane_bank_address(lane), data);
+        if (data[15:8] < 8'(swap) || data[0] != data[8] || data[31:24] >= 3) begin
+          error($sformatf("lane %0d: LANE_BANK 0x%08h after swap %0d of 3-block banks", lane, data, swap));
+        end
+      end
+      full_lane = random_below(8);
+      check_bank(full_lane, 3, 64, 1'b1);
+      for (int lane = 0; lane < lane_count; lane++) begin
+        if (lane != full_lane) check_bank(lane, 3, 3, 1'b1);
+      end
+    end
+    if (accumulator_wait > base_wait + 64) begin
+      error($sformatf("accumulator read waited %0d clk_half cycles, %0d with the lanes stopped",
+                      accumulator_wait, base_wait));
+    end
+    note($sformatf("longest accumulator read %0d clk_half cycles, %0d with the lanes stopped", accumulator_wait, base_wait));
+
+    // full-scale input over a whole 16-block bank
+    reset_assert(1'b1, 1'b0);
+    load_all("fullscale");
+    gap_percent = 0;
+    register_write(BANK_BLOCKS_ADDRESS, 32'd16);
+    reset_release(1'b1, 1'b0, RESET_CYCLES);
+    predict_first_round();
+    wait_swaps(0, 1);
+    full_lane = random_below(8);
+    check_bank(full_lane, 16, 64, 1'b1);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (lane != full_lane) check_bank(lane, 16, 4, 1'b1);
+    end
+    check_lane_registers(8'hFF);
+  endtask
+
+  // LOOP
+  task automatic test_loop();
+    start_run("wrap", 1'b1);
+    gap_percent = 15;
+    run_lanes(8'hFF);
+    for (int round = 0; round < slot_count; round++) begin
+      wait_rounds(0, 1);
+      check_carrier_sums("wrap");
+      if (round % 2 == 1) check_lane_registers(8'hFF);
+    end
+
+    // zero skew over many blocks, with other gains
+    reset_assert(1'b1, 1'b0);
+    load_all("aligned");
+    register_write(LOOP_GAIN_ADDRESS, 32'h0000_0602);
+    reset_release(1'b1, 1'b0, RESET_CYCLES);
+    predict_first_round();
+    for (int round = 0; round < 10; round++) begin
+      wait_rounds(0, 1);
+      check_carrier_sums("aligned");
+    end
+    check_lane_registers(8'hFF);
+
+    reset_assert(1'b1, 1'b0);
+    load_all("spread");
+    register_write(LOOP_GAIN_ADDRESS, 32'h0000_0803);
+    reset_release(1'b1, 1'b0, RESET_CYCLES);
+    predict_first_round();
+    for (int round = 0; round < 5; round++) begin
+      wait_rounds(0, 1);
+      check_carrier_sums("spread");
+    end
+    check_lane_registers(8'hFF);
+  endtask
+
+  // DROPOUT
+  task automatic test_dropout();
+    int dropped;
+    int reloaded;
+    logic [31:0] data;
+    logic [31:0] interp_before;
+
+    load_all("skew");
+    load_case(4, "aligned");
+    load_case(5, "silent");
+    load_case(6, "aligned");
+    load_case(7, "aligned");
+    initial_reset();
+    scoreboard_on = 1'b1;
+    prewrite_on = 1'b1;
+    fork
+      prewriter();
+    join_none
+    register_write(LOCK_THRESHOLD_ADDRESS, 32'h0);
+    if (tone_present(5)) error("the silent case has its tone present");
+    run_lanes(8'hFF);
+    wait_rounds(0, 2);
+    check_lane_registers(8'hFF);
+
+    // dropout before any lock: no reload, the loop holds
+    dropped = 2;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      if (last_error[2] == 0 && last_error[slot] != 0) dropped = slot;
+    end
+    stop_lane(dropped);
+    register_read(lane_interp_address(dropped), interp_before);
+    load_case(dropped, "silent");
+    start_lane(dropped);
+    wait_rounds(0, 3);
+    if (saved_count[dropped] != 0) note($sformatf("lane %0d locked before its dropout", dropped));
+    read_expect(lane_states_address(dropped), 32'(saved_count[dropped]), 32'h7F, OKAY, "LANE_STATES after an early dropout");
+    read_expect(lane_interp_address(dropped), interp_before, 32'hFFFF, OKAY, "loop holding after an early dropout");
+    read_expect(lane_tone_address(dropped), 32'h0, 32'h0001_0000, OKAY, "tone absent after dropout");
+    check_lane_registers(8'hFF);
+
+    // locked lanes, then a dropout with a reload
+    register_write(LOCK_THRESHOLD_ADDRESS, 32'h000F_FFFF);
+    register_write(RELOAD_DEPTH_ADDRESS, 32'(1 + random_below(3)));
+    stop_lane(dropped);
+    load_case(dropped, "skew");
+    start_lane(dropped);
+    wait_rounds(0, 5);
+    check_lane_registers(8'hFF);
+    reloaded = (dropped + 1 + random_below(3)) % 4;
+    stop_lane(reloaded);
+    load_case(reloaded, "silent");
+    start_lane(reloaded);
+    wait_rounds(0, 3);
+    if (reloads_seen[reloaded] != 1) error($sformatf("lane %0d: %0d reloads after its dropout", reloaded, reloads_seen[reloaded]));
+    check_lane_registers(8'hFF);
+
+    // saved states through the firmware window
+    for (int slot = 0; slot < saved_count[reloaded] && slot < 64; slot++) begin
+      read_expect(state_address(reloaded, slot, 0), saved_phase[reloaded][slot][31:0], 32'hFFFF_FFFF, OKAY,
+                  $sformatf("saved state %0d of lane %0d, P", slot, reloaded));
+      read_expect(state_address(reloaded, slot, 1), saved_integral[reloaded][slot][31:0], 32'hFFFF_FFFF, OKAY,
+                  $sformatf("saved state %0d of lane %0d, I", slot, reloaded));
+    end
+
+    // an absent lane leaves its carrier-mates alone
+    if (case_phase[4][0] == case_phase[6][0] && case_phase[4][0] == case_phase[7][0]) begin
+      for (int lane = 4; lane < lane_count; lane++) begin
+        if (lane != 5 && (last_error[lane] != 0 || loop_phase[lane] != 0)) begin
+          error($sformatf("lane %0d: error %0d beside an absent lane with nothing moved", lane, last_error[lane]));
+        end
+      end
+    end else begin
+      note("the aligned case has unequal phases, so the zero-error check was skipped");
+    end
+    if (updates_seen[5] != 0 || reloads_seen[5] != 0) error("the absent lane 5 was updated");
+  endtask
+
+  // STOP AND RESTART
+  localparam int STOPS = 8;
+
+  task automatic test_stop();
+    int lane;
+    logic [31:0] status;
+
+    start_run("skew", 1'b1);
+    register_write(BANK_BLOCKS_ADDRESS, 32'd2);
+    register_write(LOCK_THRESHOLD_ADDRESS, 32'h000F_FFFF);
+    run_lanes(8'hFF);
+    wait_rounds(0, 1);
+
+    // a stop at a different point of the block each time
+    for (int stop = 0; stop < STOPS; stop++) begin
+      lane = (3 * stop + 1) % 8;
+      wait_rounds(lane / 4, 1);
+      wait_half_cycles((stop * 181 / STOPS + random_below(20)) % 190);
+      register_write(LANE_RUN_ADDRESS, {24'h0, lane_run & ~(8'h01 << lane)});
+      wait_idle(8'h01 << lane);
+      wait_half_cycles(random_below(150));
+      start_lane(lane);
+    end
+    wait_rounds(0, 2);
+    check_lane_registers(8'hFF);
+
+    // a reload that comes while the lane is stopped
+    lane = 6;
+    stop_lane(lane);
+    load_case(lane, "silent");
+    start_lane(lane);
+    for (int poll = 0; poll < 100; poll++) begin
+      register_read(LANE_STATUS_ADDRESS, status);
+      if (!status[lane]) break;
+      wait_half_cycles(4);
+    end
+    register_write(LANE_RUN_ADDRESS, {24'h0, lane_run & ~(8'h01 << lane)});
+    wait_idle(8'h01 << lane);
+    wait_half_cycles(100);
+    start_lane(lane);
+    wait_rounds(1, 2);
+    if (reloads_seen[lane] != 1) error($sformatf("lane %0d: %0d reloads, expected one", lane, reloads_seen[lane]));
+    stop_lane(lane);
+    load_case(lane, "skew");
+    start_lane(lane);
+    wait_rounds(1, 2);
+    check_lane_registers(8'hFF);
+
+    // only whole blocks in every accumulator
+    for (int other = 0; other < lane_count; other++) begin
+      if (other != 6) check_bank(other, 2, 4, 1'b1);
+    end
+  endtask
+
+  // RESETS
+  bit traffic_on = 1'b0;
+  int traffic_count = 0;
+
+  function automatic bit datapath_in_reset(int from_half, int to_half);
+    return !rst_n || datapath_reset_half >= from_half - 2 || datapath_release_half >= from_half - 8;
+  endfunction
+
+  task automatic traffic();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    int kind;
+    int start_half;
+    bit datapath_resource;
+    logic [15:0] address;
+    while (traffic_on) begin
+      kind = random_below(5);
+      case (kind)
+        0: address = ID_ADDRESS;
+        1: address = lane_interp_address(random_below(8));
+        2: address = accumulator_address(random_below(8), random_below(64), random_below(2));
+        3: address = tapset_address(random_below(4), random_below(256), random_below(2));
+        default: address = state_address(random_below(8), random_below(64), random_below(2));
+      endcase
+      datapath_resource = kind != 0;
+      start_half = half_count;
+      axi_read(address, data, response, aborted);
+      traffic_count++;
+      if (!aborted && port_release_half < start_half - 4) begin
+        if (!datapath_resource) begin
+          if (response !== OKAY || data !== ID_VALUE) error($sformatf("ID read in traffic: %0d 0x%08h", response, data));
+        end else if (!rst_n && datapath_reset_half < start_half - 2) begin
+          if (response !== SLVERR) error($sformatf("read of 0x%04h while rst_n is asserted: response %0d", address, response));
+        end else if (rst_n && datapath_release_half < start_half - 8 && datapath_reset_half < start_half - 8) begin
+          if (response !== OKAY) error($sformatf("read of 0x%04h in traffic: response %0d", address, response));
+        end
+      end
+      wait_half_cycles(random_below(6));
+    end
+  endtask
+
+  task automatic first_access(bit datapath, bit port);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    if (port) begin
+      axi_read(ID_ADDRESS, data, response, aborted);
+      if (response !== OKAY || data !== ID_VALUE) begin
+        error($sformatf("first read after s_axi_aresetn: response %0d data 0x%08h", response, data));
+      end
+      register_write(LANE_RUN_ADDRESS, 32'h0000_00FF);
+    end else begin
+      axi_read(lane_tone_address(random_below(8)), data, response, aborted);
+      if (response !== OKAY && response !== SLVERR) error($sformatf("first read after rst_n: response %0d", response));
+    end
+  endtask
+
+  // Accesses inside a datapath reset, judged only if they end before it.
+  task automatic check_during_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    wait_half_cycles(3);
+    if (read_busy) return;
+    axi_read(LANE_STATUS_ADDRESS, data, response, aborted);
+    if (datapath_reset && response !== SLVERR) begin
+      error($sformatf("LANE_STATUS read while rst_n is asserted: response %0d", response));
+    end
+    axi_read(BLOCK_PERIOD_ADDRESS, data, response, aborted);
+    if (response !== OKAY || data !== 32'd200) begin
+      error($sformatf("BLOCK_PERIOD read while rst_n is asserted: response %0d data 0x%08h", response, data));
+    end
+  endtask
+
+  task automatic test_resets();
+    int order [5];
+    bit datapath;
+    bit port;
+    logic [1:0] response;
+    logic [31:0] data;
+    bit aborted;
+
+    start_run("skew", 1'b1);
+    run_lanes(8'hFF);
+    wait_rounds(0, 1);
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+
+    order = '{0, 1, 2, 0, 1};
+    for (int index = 4; index > 0; index--) begin
+      int other;
+      int swap;
+      other = random_below(index + 1);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+
+    foreach (order[index]) begin
+      datapath = order[index] != 1;
+      port = order[index] != 0;
+      wait_half_cycles(20 + random_below(240));
+      note($sformatf("reset: rst_n %0d, s_axi_aresetn %0d", datapath, port));
+      reset_assert(datapath, port);
+      traffic_on = 1'b0;
+      fork
+        reset_release(datapath, port, RESET_CYCLES);
+        if (datapath && !port) check_during_reset();
+      join
+      first_access(datapath, port);
+      traffic_on = 1'b1;
+      fork
+        traffic();
+      join_none
+      wait_rounds(0, 2);
+      check_lane_registers(8'hFF);
+    end
+    traffic_on = 1'b0;
+    wait_half_cycles(20);
+    note($sformatf("%0d reads in traffic, %0d breaks of divider_phase", traffic_count, phase_breaks));
+  endtask
+
+  // TAP SETS
+  task automatic test_tapset();
+    int lookup;
+    int base_wait;
+    int longest_wait;
+    int entry;
+    logic [63:0] word;
+    logic [31:0] first_half;
+
+    start_run("skew", 1'b0);
+    lookup = random_below(4);
+
+    // whole table of one lookup, with lanes stopped
+    base_wait = 0;
+    for (int index = 0; index < entries_per_table; index++) begin
+      tapset_write(lookup, index, random_word());
+      if (write_wait > base_wait) base_wait = write_wait;
+    end
+    for (int trial = 0; trial < 24; trial++) begin
+      entry = random_below(256);
+      read_expect(tapset_address(lookup, entry, 0), tap_table[lookup][entry][31:0], 32'hFFFF_FFFF, OKAY, "tap-set read");
+      read_expect(tapset_address(lookup, entry, 1), tap_table[lookup][entry][63:32], 32'hFFFF_FFFF, OKAY, "tap-set read");
+    end
+
+    // a second half alone takes the held first half
+    entry = (lookup * 64 + 5) % 256;
+    word = random_word();
+    tapset_write(lookup, entry, word);
+    first_half = word[31:0];
+    word = random_word();
+    write_expect(tapset_address(lookup, (entry + 1) % 256, 1), word[63:32], 4'hF, OKAY);
+    tap_table[lookup][(entry + 1) % 256] = {word[63:32], first_half};
+    tap_known[lookup][(entry + 1) % 256] = 1'b1;
+    tap_written_half[lookup][(entry + 1) % 256] = half_count;
+    read_expect(tapset_address(lookup, (entry + 1) % 256, 0), first_half, 32'hFFFF_FFFF, OKAY, "held first half");
+    read_expect(tapset_address(lookup, (entry + 1) % 256, 1), word[63:32], 32'hFFFF_FFFF, OKAY, "second half alone");
+
+    // lookups against the table while firmware keeps writing
+    prewrite_on = 1'b1;
+    fork
+      prewriter();
+    join_none
+    run_lanes(8'hFF);
+    longest_wait = 0;
+    for (int round = 0; round < slot_count; round++) begin
+      wait_rounds(0, 1);
+      for (int write = 0; write < 12; write++) begin
+        entry = random_below(256);
+        if (entry == int'(loop_phase[2 * lookup][23:16]) || entry == int'(loop_phase[2 * lookup + 1][23:16])) continue;
+        tapset_write(lookup, entry, random_word());
+        if (write_wait > longest_wait) longest_wait = write_wait;
+        wait_half_cycles(random_below(8));
+      end
+      check_lane_registers(8'hFF);
+    end
+    note($sformatf("tap-set write took up to %0d clk_half cycles stopped and %0d running", base_wait, longest_wait));
+    if (longest_wait > base_wait + 2) begin
+      error($sformatf("tap-set write waited %0d clk_half cycles beside lookups, %0d without", longest_wait, base_wait));
+    end
+  endtask

@@ -2,7 +2,7 @@
 module combiner (
     input  wire        clk_quarter,
     input  wire        rst_quarter_n,
-    input  wire [3:0]  lane_stopped,
+    input  wire [3:0]  lane_clocked,           // the lane's gates pass this edge
     input  wire [3:0]  tone_valid,
     input  wire [63:0] tone_phase,
     input  wire [3:0]  tone_present,
@@ -141,16 +141,17 @@ always @(*) begin
     end
 end
 
-// An error for a stopped lane is held and goes out in its first cycle back.
+// An error is held while the lane's gates skip edges and goes out at the
+// first edge that they pass again.
 reg [3:0] error_pending;
 
-assign error_valid = error_pending & ~lane_stopped;
+assign error_valid = error_pending & lane_clocked;
 
 always @(posedge clk_quarter) begin
     if (!rst_quarter_n) begin
         error_pending <= 4'b0000;
     end else begin
-        error_pending <= difference_present | (error_pending & lane_stopped);
+        error_pending <= difference_present | (error_pending & ~lane_clocked);
     end
 end
 

@@ -90,6 +90,8 @@ wire [159:0] error_phase;
 wire [7:0]   interp_valid;
 wire [7:0]   tone_strobe;                // tone_valid and interp_valid, new this edge
 wire [7:0]   interp_strobe;
+reg  [7:0]   lane_clocked;               // the lane's gates pass this clk_quarter edge
+reg  [7:0]   lane_clocked_before;        // and the one before
 wire [127:0] interp_phase;
 wire [511:0] state_saved;
 wire [7:0]   state_locked;
@@ -968,7 +970,7 @@ sram_1p_256x64 u_tapset_ram3 (
 combiner u_combiner0 (
     .clk_quarter   (clk_quarter),
     .rst_quarter_n (rst_quarter_n),
-    .lane_stopped  (lane_stopped[3:0]),
+    .lane_clocked  (lane_clocked[3:0]),
     .tone_valid    (tone_strobe[3:0]),
     .tone_phase    (tone_phase[63:0]),
     .tone_present  (tone_present[3:0]),
@@ -979,7 +981,7 @@ combiner u_combiner0 (
 combiner u_combiner1 (
     .clk_quarter   (clk_quarter),
     .rst_quarter_n (rst_quarter_n),
-    .lane_stopped  (lane_stopped[7:4]),
+    .lane_clocked  (lane_clocked[7:4]),
     .tone_valid    (tone_strobe[7:4]),
     .tone_phase    (tone_phase[127:64]),
     .tone_present  (tone_present[7:4]),
@@ -991,7 +993,7 @@ combiner u_combiner1 (
 state_recovery u_recovery0 (
     .clk_quarter      (clk_quarter),
     .rst_quarter_n    (rst_quarter_n),
-    .lane_stopped     (lane_stopped[3:0]),
+    .lane_clocked     (lane_clocked[3:0]),
     .tone_valid       (tone_strobe[3:0]),
     .tone_present     (tone_present[3:0]),
     .interp_valid     (interp_strobe[3:0]),
@@ -1025,7 +1027,7 @@ sram_1p_256x64 u_state_ram0 (
 state_recovery u_recovery1 (
     .clk_quarter      (clk_quarter),
     .rst_quarter_n    (rst_quarter_n),
-    .lane_stopped     (lane_stopped[7:4]),
+    .lane_clocked     (lane_clocked[7:4]),
     .tone_valid       (tone_strobe[7:4]),
     .tone_present     (tone_present[7:4]),
     .interp_valid     (interp_strobe[7:4]),
@@ -1057,30 +1059,31 @@ sram_1p_256x64 u_state_ram1 (
 );
 
 // LANE STROBES
-// A lane's clk_quarter outputs change only on the edges that its gates pass,
-// so a valid seen at a top edge is new only if the lane took the edge before.
-// A lane stopped right after a strobe would otherwise hold it high and be
-// counted again at every edge until it runs.
-reg  [7:0] lane_clocked;
-
-assign tone_strobe = tone_valid & lane_clocked;
-assign interp_strobe = interp_valid & lane_clocked;
+// lane_stopped seen at a clk_quarter edge tells whether the lane's gates pass
+// the next one, so its register tells whether they pass this one. A lane's
+// clk_quarter outputs change only on the edges that its gates pass, so a valid
+// seen at a top edge is new only if the lane took the edge before. A lane
+// stopped right after a strobe would otherwise hold it high and be counted
+// again when it runs.
+assign tone_strobe = tone_valid & lane_clocked_before;
+assign interp_strobe = interp_valid & lane_clocked_before;
 
 always @(posedge clk_quarter) begin
     lane_clocked <= ~lane_stopped;
+    lane_clocked_before <= lane_clocked;
 end
 
 // COUPLED-LOOP LATENCY
 // After a present tone from a running lane, that lane's interp_valid must
-// come within 7 clk_quarter cycles. A lane that stops meanwhile has its error
-// held by the combiner, so its wait is dropped instead of checked.
+// come within 7 clk_quarter cycles. A lane whose gates skip an edge meanwhile
+// has its error held by the combiner, so its wait is dropped instead of checked.
 reg [7:0]  loop_waiting;
 reg [23:0] loop_cycles;
 integer    loop_lane;
 
 always @(posedge clk_quarter) begin
     for (loop_lane = 0; loop_lane < 8; loop_lane = loop_lane + 1) begin
-        if (!rst_quarter_n | lane_stopped[loop_lane] | interp_strobe[loop_lane]) begin
+        if (!rst_quarter_n | ~lane_clocked[loop_lane] | interp_strobe[loop_lane]) begin
             loop_waiting[loop_lane] <= 1'b0;
         end else if (tone_strobe[loop_lane] & tone_present[loop_lane]) begin
             loop_waiting[loop_lane] <= 1'b1;

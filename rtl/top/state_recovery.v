@@ -2,7 +2,7 @@
 module state_recovery (
     input  wire         clk_quarter,
     input  wire         rst_quarter_n,
-    input  wire [3:0]   lane_stopped,
+    input  wire [3:0]   lane_clocked,      // the lane's gates pass this edge
     input  wire [3:0]   tone_valid,
     input  wire [3:0]   tone_present,
     input  wire [3:0]   interp_valid,
@@ -58,7 +58,6 @@ reg [3:0] reload_pending;
 reg [3:0] save_pending;
 reg [5:0] reload_slot [0:3];
 
-wire [3:0] lane_running = ~lane_stopped;
 wire [3:0] dropout = tone_valid & ~tone_present & last_present;
 wire [3:0] save_request = interp_valid & state_locked;
 
@@ -105,7 +104,7 @@ always @(posedge clk_quarter) begin
         save_pending <= 4'b0000;
     end else begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            if (tone_valid[lane] & lane_running[lane]) begin
+            if (tone_valid[lane]) begin
                 last_present[lane] <= tone_present[lane];
             end
             if (dropout[lane] & (saved_count[lane] != 7'd0)) begin
@@ -195,10 +194,11 @@ end
 
 // STATE LOAD
 
-// A load for a stopped lane is held and goes out in its first cycle back.
+// A load is held while the lane's gates skip edges and goes out at the
+// first edge that they pass again.
 reg [3:0] load_pending;
 
-assign state_load = load_pending & lane_running;
+assign state_load = load_pending & lane_clocked;
 
 always @(posedge clk_quarter) begin
     if (!rst_quarter_n) begin
@@ -207,7 +207,7 @@ always @(posedge clk_quarter) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
             if (data_reload & (data_lane == lane[1:0])) begin
                 load_pending[lane] <= 1'b1;
-            end else if (lane_running[lane]) begin
+            end else if (lane_clocked[lane]) begin
                 load_pending[lane] <= 1'b0;
             end
         end

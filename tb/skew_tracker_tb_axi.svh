@@ -7,6 +7,8 @@
   bit read_busy = 1'b0;
   int write_wait = 0;                    // clk_half cycles from request to response
   int read_wait = 0;
+  int write_done_half = -1000;           // half_count at the last response of each channel
+  int read_done_half = -1000;
   int write_accept_half = 0;             // half_count of the last address handshake
   int read_accept_half = 0;
 
@@ -79,10 +81,13 @@
       end
     end
 
+    // The port serves one transfer at a time, so a read that it served first
+    // is not counted in this write's wait.
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_bready = 1'b0;
-    write_wait = half_count - request_half;
+    write_wait = half_count - ((read_done_half > request_half) ? read_done_half : request_half);
+    write_done_half = half_count;
     write_go = 1'b0;
   end
 
@@ -130,9 +135,12 @@
       end
     end
 
+    // A write that the port served first is not counted in this read's wait,
+    // for the same reason.
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
-    read_wait = half_count - request_half;
+    read_wait = half_count - ((write_done_half > request_half) ? write_done_half : request_half);
+    read_done_half = half_count;
     read_go = 1'b0;
   end
 

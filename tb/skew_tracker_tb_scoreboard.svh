@@ -189,6 +189,18 @@
     return offset < 12 || offset > block_period - 16;
   endfunction
 
+  // Returns once the next capture pulse has passed, so that a running lane
+  // with an empty buffer has armed on it.
+  task automatic wait_pulse_passed();
+    int reference;
+    int offset;
+    reference = (round_start_half > datapath_release_half) ? round_start_half - 11
+                                                          : datapath_release_half + 2;
+    offset = (half_count - reference) % block_period;
+    if (offset < 0) offset += block_period;
+    wait_half_cycles(block_period - offset + 8);
+  endtask
+
   always @(negedge clk_core) begin
     bit valid;
     if (gap_left == 0 && gap_percent > 0 && !near_pulse() && random_below(800) < gap_percent) gap_left = 8;
@@ -608,7 +620,10 @@
     // apply the round
     members = observed | chosen;
     carrier_errors(carrier, members, word, lane_error);
+    // The block that a lane finishes after its stop can close its round after
+    // the lane was started again, so that round does not end the rejoin.
     for (int slot = 0; slot < slot_count; slot++) begin
+      bit owed;
       lane = 4 * carrier + slot;
       if (members[slot]) begin
         loop_update(loop_integral[lane], loop_phase[lane], lane_error[slot], integral, phase);
@@ -618,6 +633,7 @@
         previous_present[lane] = 1'b1;
         tone_register_known[lane] = 1'b1;
         tone_results[lane]++;
+        owed = tone_owed[lane];
         tone_owed[lane] = 1'b0;
         if (observed[slot]) begin
           loop_integral[lane] = integral;
@@ -625,7 +641,7 @@
           loop_locked[lane] = abs64(lane_error[slot]) <= lock_threshold;
           lock_known[lane] = 1'b1;
           if (loop_locked[lane]) save_state(lane, integral, phase);
-          rejoining[lane] = 1'b0;
+          if (!owed) rejoining[lane] = 1'b0;
           updates_seen[lane]++;
           queue_prediction(lane, integral, phase, lane_error[slot]);
         end else begin
@@ -775,6 +791,14 @@
       end
     end
     wait_half_cycles(10);
+  endtask
+
+  // A stopping lane reports idle just after its last tone, before that tone's
+  // round reaches the tap-set outputs, so the round must be scored before
+  // the lane's case can change.
+  task automatic wait_last_round(int lane);
+    repeat (12) wait_quarter_sample();
+    while (round_open[lane / 4]) wait_quarter_sample();
   endtask
 
   task automatic wait_idle(logic [7:0] mask);

@@ -32,6 +32,7 @@
   task automatic stop_lane(int lane);
     register_write(LANE_RUN_ADDRESS, {24'h0, lane_run & ~(8'h01 << lane)});
     wait_idle(8'h01 << lane);
+    wait_last_round(lane);
   endtask
 
   task automatic start_lane(int lane);
@@ -521,7 +522,9 @@
     wait_rounds(0, 2);
     check_lane_registers(8'hFF);
 
-    // a reload that comes while the lane is stopped
+    // a reload that comes while the lane is stopped: the lane arms on a
+    // pulse and is stopped at once, so its silent block ends after the run
+    // bit has cleared and the reload must wait for the restart
     lane = 6;
     stop_lane(lane);
     load_case(lane, "silent");
@@ -531,10 +534,15 @@
       if (!status[lane]) break;
       wait_half_cycles(4);
     end
+    wait_pulse_passed();
     register_write(LANE_RUN_ADDRESS, {24'h0, lane_run & ~(8'h01 << lane)});
     wait_idle(8'h01 << lane);
+    wait_last_round(lane);
     wait_half_cycles(100);
+    if (reloads_seen[lane] != 0) error($sformatf("lane %0d: reload delivered while stopped", lane));
     start_lane(lane);
+    wait_half_cycles(24);
+    if (reloads_seen[lane] != 1) error($sformatf("lane %0d: held reload not delivered after its restart", lane));
     wait_rounds(1, 2);
     if (reloads_seen[lane] != 1) error($sformatf("lane %0d: %0d reloads, expected one", lane, reloads_seen[lane]));
     stop_lane(lane);

@@ -83,7 +83,7 @@ if {$mode eq "func"} {
 
     # lane_pending is clocked by the top's clk_core gate but is loaded only at
     # the edges that end a cycle with phase 3, which are clk_quarter edges, so
-    # its clk_quarter readers (lane_stopped, state loads) get four periods.
+    # its clk_quarter reader (the lane_clocked register) gets four periods.
     set_multicycle_path -setup -start 4 -from $pending_registers \
         -to [get_clocks clk_quarter]
 

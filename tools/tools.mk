@@ -2,6 +2,8 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+# Flat timing sessions
+FLAT_TIMER ?= $(LAYPNR) -no_init -no_splash -threads $(FLAT_THREADS) -exit
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 

@@ -1,6 +1,7 @@
 # FLAT TIMING CHECKS
 # Both read the routed levels as they stand and never rebuild them, so run
-# make final-lane final-top first.
+# make final-lane final-top first. Every input can be set on the command line,
+# for a run on copies of the databases.
 
 CHECKS_DIR := build/checks
 LANE_BASE := build/skew_lane/orfs/results/asap7/skew_lane/base
@@ -8,47 +9,82 @@ TOP_BASE := build/skew_tracker/orfs/results/asap7/skew_tracker/base
 
 FLAT_NETLISTS := build/skew_lane/final.v build/skew_tracker/final.v
 FLAT_TOP_SPEF := $(TOP_BASE)/6_final.spef
+FLAT_LANE_SPEF := $(LANE_BASE)/6_final.spef
 # One entry for each lane instance, u_lane0 first.
-FLAT_LANE_SPEFS := $(foreach lane,0 1 2 3 4 5 6 7,$(LANE_BASE)/6_final.spef)
+FLAT_LANE_SPEFS = $(foreach lane,0 1 2 3 4 5 6 7,$(FLAT_LANE_SPEF))
 FLAT_SDC := constraints/skew_tracker.sdc
 
 FLAT_LIBS_slow = $(SLOW_CELL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_fast = $(FAST_CELL_LIBS) $(SRAM_LIBS)
-FLAT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(VT_FLAVOURS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS)
 
-# Two sessions run side by side, so each timer gets two threads.
-FLAT_TIMER ?= sta -no_init -no_splash -threads 2 -exit
+# Two sessions run side by side, each on FLAT_THREADS threads. The timer
+# itself (FLAT_TIMER) is set with the other tools in tools/tools.mk.
+FLAT_THREADS := 2
 
-# $(call flat_session,SCRIPT,CORNER,MODE,NAME) starts one session in the
-# background, and $(call flat_result,NAME) waits for it and prints its misses.
-flat_session = FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_LEFS='$(FLAT_LEFS)' \
+# $(call flat_session,SCRIPT,CORNER,MODE,NAME[,SDC]) starts one session in the
+# background, and $(call flat_result,NAME) waits for it and prints its
+# verdict. A session that ends without a verdict line fails.
+flat_session = FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_LIBS='$(FLAT_LIBS_$(2))' \
   FLAT_NETLISTS='$(FLAT_NETLISTS)' TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEFS='$(FLAT_LANE_SPEFS)' \
-  FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$(CHECKS_DIR)/$(4).rpt \
+  FLAT_SDC=$(if $(5),$(5),$(FLAT_SDC)) FLAT_REPORT=$(CHECKS_DIR)/$(4).rpt \
   $(FLAT_TIMER) $(1) > $(CHECKS_DIR)/$(4).log 2>&1 & pid_$(4)=$$!;
-flat_result = wait $$pid_$(1) || status=1; \
-  if [ -f $(CHECKS_DIR)/$(1).rpt ]; then grep -E 'FAIL|PASS$$|run time' $(CHECKS_DIR)/$(1).rpt | sed 's/^/$(1): /'; \
-  else echo "$(1): no report"; tail -3 $(CHECKS_DIR)/$(1).log; fi;
+flat_result = wait $$pid_$(1); result_$(1)=$$?; \
+  if grep -q -E ': (PASS|FAIL),' $(CHECKS_DIR)/$(1).rpt 2>/dev/null; then \
+    grep -E ': (PASS|FAIL),| FAIL |all groups' $(CHECKS_DIR)/$(1).rpt | sed 's/^/$(1): /'; \
+  else echo "$(1): no verdict"; tail -3 $(CHECKS_DIR)/$(1).log; result_$(1)=1; fi;
+flat_verdict = $(call flat_result,$(1)) [ $$result_$(1) -eq 0 ] || status=1;
 
-.PHONY: clock-report flat-timing
+.PHONY: clock-report flat-timing clock-report-bad-input flat-timing-bad-input
 
 # Every session runs, and the target fails if any of them missed a limit or
 # could not finish. Old reports are removed first, so none is read as new.
-clock-report:
+# Each check first runs once on a bad input, which must fail.
+
+clock-report: clock-report-bad-input
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/clock_*.rpt
 	@status=0; \
 	$(call flat_session,scripts/clock_report.tcl,slow,func,clock_slow) \
 	$(call flat_session,scripts/clock_report.tcl,fast,func,clock_fast) \
-	$(call flat_result,clock_slow) $(call flat_result,clock_fast) \
+	$(call flat_verdict,clock_slow) $(call flat_verdict,clock_fast) \
 	exit $$status
 
-flat-timing:
+flat-timing: flat-timing-bad-input
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/flat_*.rpt
 	@status=0; \
 	$(foreach mode,func shift,\
 	  $(call flat_session,scripts/flat_timing.tcl,slow,$(mode),flat_$(mode)_slow) \
 	  $(call flat_session,scripts/flat_timing.tcl,fast,$(mode),flat_$(mode)_fast) \
-	  $(call flat_result,flat_$(mode)_slow) $(call flat_result,flat_$(mode)_fast)) \
+	  $(call flat_verdict,flat_$(mode)_slow) $(call flat_verdict,flat_$(mode)_fast)) \
 	exit $$status
+
+# BAD INPUTS
+# The clock report's bad input drops the propagated source latency of
+# clk_quarter, as a flat run would that lost a generated clock's path through
+# its gates. Its pairs with clk_quarter must then fail.
+CLOCK_BAD_SDC = $(CHECKS_DIR)/bad_input_clock.sdc
+
+clock-report-bad-input:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/bad_input_clock.rpt
+	{ cat $(FLAT_SDC); echo 'set_clock_latency -source 0 [get_clocks clk_quarter]'; } > $(CLOCK_BAD_SDC)
+	@$(call flat_session,scripts/clock_report.tcl,slow,func,bad_input_clock,$(CLOCK_BAD_SDC)) \
+	$(call flat_result,bad_input_clock) \
+	if [ $$result_bad_input_clock -eq 0 ]; then echo "clock-report: the bad input passed"; exit 1; fi; \
+	grep -s -q -E '^pairs clk_core to clk_quarter .* FAIL ' $(CHECKS_DIR)/bad_input_clock.rpt \
+	  || { echo "clock-report: the bad input did not fail on its clk_quarter pairs"; exit 1; }
+
+# The flat timing's bad input leaves the tap-set outputs without their output
+# delay, so their endpoints are unconstrained and not explained.
+FLAT_BAD_SDC = $(CHECKS_DIR)/bad_input_flat.sdc
+
+flat-timing-bad-input:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/bad_input_flat.rpt
+	grep -v 'tapset_ports$$' $(FLAT_SDC) > $(FLAT_BAD_SDC)
+	@$(call flat_session,scripts/flat_timing.tcl,slow,func,bad_input_flat,$(FLAT_BAD_SDC)) \
+	$(call flat_result,bad_input_flat) \
+	if [ $$result_bad_input_flat -eq 0 ]; then echo "flat-timing: the bad input passed"; exit 1; fi; \
+	grep -s -q 'tapset_.*NOT EXPLAINED' $(CHECKS_DIR)/bad_input_flat.rpt \
+	  || { echo "flat-timing: the bad input did not fail on its unconstrained outputs"; exit 1; }

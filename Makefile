@@ -93,7 +93,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP)/synth.v $(SDC_skew_tracker) $(LANE_LEF) $(LANE_LI
   flow/common/scan_swap.tcl flow/skew_tracker/macros.tcl flow/skew_tracker/pdn.tcl
 $(eval $(call layout_stage,skew_tracker,floorplan,$(TOP_FLOORPLAN_INPUTS),do-1_synth do-floorplan,2_floorplan,\
   $(call import_netlist,$(TOP_RESULTS),$(TOP)/synth.v,$(SDC_skew_tracker))))
-TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(LANE)/scan_chains.txt flow/common/scan_stitch.tcl flow/common/pins.tcl flow/skew_tracker/pins.tcl
+TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(LANE)/scan_chains.txt flow/common/scan_stitch.tcl flow/common/pins.tcl flow/skew_tracker/pins.tcl \
+  flow/skew_tracker/global_place_post.tcl flow/skew_tracker/port_buffers.tcl
 $(eval $(call layout_stage,skew_tracker,place,$(TOP_PLACE_INPUTS),do-place,3_place))
 
 $(LANE)/scan_chains.txt: $(LANE)/place.odb
@@ -112,7 +113,13 @@ $(eval $(call layout_stage,$(1),final,build/$(1)/route.odb $(2),do-finish do-gds
   && cp 6_final.def $(CURDIR)/build/$(1)/final.def && cp 6_final.v $(CURDIR)/build/$(1)/final.v))
 endef
 $(eval $(call back_end,skew_lane))
-$(eval $(call back_end,skew_tracker,$(LANE)/final.gds))
+
+# The top's flow ends at its finish stage, and the ECO stage below makes the
+# final database from it.
+$(eval $(call layout_stage,skew_tracker,cts,$(TOP)/place.odb flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+  flow/common/cts_balance.tcl $(wildcard flow/skew_tracker/cts_*.tcl),do-cts,4_cts))
+$(eval $(call layout_stage,skew_tracker,route,$(TOP)/cts.odb,do-route,5_route))
+$(eval $(call layout_stage,skew_tracker,finish,$(TOP)/route.odb,do-finish,6_final))
 
 cts-lane: $(LANE)/cts.odb
 cts-top: $(TOP)/cts.odb
@@ -120,6 +127,29 @@ route-lane: $(LANE)/route.odb
 route-top: $(TOP)/route.odb
 final-lane: $(LANE)/final.odb
 final-top: $(TOP)/final.odb
+
+# ECO
+# One scripted round of timing repair on the extracted wires of the finished
+# top, which routes again only what it changed. The result is finished once
+# more as the flow variant eco, which gives the final database, GDS, netlist
+# and SPEF.
+TOP_ECO_RESULTS := $(TOP)/orfs/results/asap7/skew_tracker/eco
+TOP_ECO_INPUTS := $(TOP)/finish.odb $(LANE)/final.gds flow/skew_tracker/eco.tcl flow/skew_tracker/port_buffers.tcl \
+  flow/skew_tracker/final_pre.tcl
+$(eval $(call content_stamp,$(TOP)/stamps/final,$(TOP_ECO_INPUTS) $(FLOW_COMMON) flow/skew_tracker/config.mk))
+$(TOP)/final.odb: $(TOP)/stamps/final
+	@echo "skew_tracker: final (ECO)"
+	rm -rf $(TOP_ECO_RESULTS) $(TOP)/orfs/reports/asap7/skew_tracker/eco
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP)/orfs/reports/asap7/skew_tracker/eco
+	$(call layout_script,skew_tracker,flow/skew_tracker/eco.tcl,$(TOP)/eco.log) FLOW_VARIANT=eco \
+	  LAYOUT_IN=$(CURDIR)/$(TOP)/finish.odb
+	$(call layout_flow,skew_tracker) FLOW_VARIANT=eco do-6_report do-gds
+	cd $(TOP_ECO_RESULTS) && cp 6_1_fill.sdc $(CURDIR)/$(TOP)/final.sdc && cp 6_final.def $(CURDIR)/$(TOP)/final.def \
+	  && cp 6_final.gds $(CURDIR)/$(TOP)/final.gds && cp 6_final.v $(CURDIR)/$(TOP)/final.v \
+	  && cp 6_final.spef $(CURDIR)/$(TOP)/final.spef && cp 6_final.odb $(CURDIR)/$@
+
+.PHONY: finish-top
+finish-top: $(TOP)/finish.odb
 
 # PLACED TIMING
 # $(call placed_report,LEVEL)

@@ -57,11 +57,17 @@ export PDN_TCL = $(PROJECT_DIR)/flow/skew_tracker/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/skew_tracker/global_place_post.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/skew_tracker/pins.tcl
 export SCAN_CHAINS = 32
 export SCAN_BLOCKS = u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
 export SCAN_BLOCK_CHAINS = 4
 export SCAN_BLOCK_SUMMARY = $(LANE_DIR)/scan_chains.txt
+
+# REPAIR
+# Detailed routing took up to 14 ps of hold at the fast corner from paths that
+# the flow had padded to 10 ps, so the top pads hold to 20 ps.
+export HOLD_SLACK_MARGIN = 20
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/skew_tracker/cts_pre.tcl
@@ -73,3 +79,8 @@ export MAX_ROUTING_LAYER = M7
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/skew_tracker/final_pre.tcl
+
+# ECO
+# The ECO repairs on extracted wires, which sign-off reads within a few ps,
+# so it pads hold by less than the flow.
+export ECO_HOLD_MARGIN = 5

@@ -1,6 +1,9 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the nearest leaf net of the tree that grew from
-# its own gate, so it is clocked with the registers around it.
+# An SRAM clock pin loads 25 fF, as much as some 50 flops, and one hung on a
+# register leaf net slowed that leaf past the clock slew limit. Each SRAM gets
+# a clock buffer of its own beside its pins instead, fed from the input of the
+# nearest leaf buffer of the tree that grew from its gate. The SRAM is then
+# clocked level with the registers around it, and no leaf carries it.
 proc register_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -30,25 +33,58 @@ proc register_leaf_nets {root} {
   return [lsort -unique $leaves]
 }
 
+set block [ord::get_db_block]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# Pins of one SRAM on one gate's tree share a buffer.
+set pin_groups {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
-  lassign [$iterm getAvgXY] found x y
-  set best $root
-  set best_distance 1e18
+  dict lappend pin_groups [list [$iterm getInst] $root] $iterm
+}
+
+dict for {key iterms} $pin_groups {
+  lassign $key macro root
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+
+  set nearest ""
+  set nearest_distance 1e18
   foreach leaf [register_leaf_nets $root] {
     foreach driver [$leaf getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
+        if {$distance < $nearest_distance} {
+          set nearest $driver
+          set nearest_distance $distance
         }
       }
     }
   }
-  $iterm connect $best
+  if {$nearest eq ""} {
+    utl::error FLW 403 "[$macro getName]: no register leaf under [$root getName]"
+  }
+
+  # A leaf driven straight from the gate has no buffer input to share, and
+  # the SRAM then hangs one buffer below it.
+  set leaf_cell [$nearest getInst]
+  set feed [$nearest getNet]
+  if {[regexp {^BUF} [[$leaf_cell getMaster] getName]]} {
+    set feed [[$leaf_cell findITerm A] getNet]
+  }
+
+  set name "clkbuf_[string map {. _} [$macro getName]]_[[[lindex $iterms 0] getMTerm] getName]"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
 }
-utl::info FLW 402 "[llength $::sram_clock_pins] SRAM clock pins hung on register leaf nets"
+utl::info FLW 402 "[llength $::sram_clock_pins] SRAM clock pins on [dict size $pin_groups] buffers of their own"
 
 source $::env(FLOW_SCRIPTS)/common/cts_post.tcl

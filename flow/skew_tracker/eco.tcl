@@ -1,0 +1,145 @@
+source $::env(PROJECT_DIR)/flow/skew_tracker/port_buffers.tcl
+
+# Extracted wires of the layout as it stands, one read for each corner.
+proc read_extracted_wires {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set figures {}
+    foreach delay {max min} {
+      set worst 1e9
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      lappend figures $worst
+    }
+    utl::info FLW 601 [format "%s, %s corner: setup %.1f ps, hold %.1f ps" $label $corner {*}$figures]
+  }
+}
+
+# DESIGN
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(LAYOUT_IN)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+define_process_corner -ext_model_index 0 X
+
+read_extracted_wires $::env(RESULTS_DIR)/eco_before.spef
+report_slack "before the ECO"
+
+# REPAIR
+# Each cell's master and each net's pins are noted first, so that only what
+# the repair touched is placed and routed again.
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# LEGALIZE
+# Cells that the repair left as they were are locked, so only new and resized
+# cells move.
+set locked {}
+set changed {}
+set changed_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![$inst isFixed]} {
+    lappend changed $inst
+    dict set changed_names $name 1
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# Nets whose pins changed, or that reach a new or resized cell, lose their
+# wires and are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  set touched [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_names [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 602 "[llength $changed] cells new or resized, $rerouted nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all {violation type} [read $handle]]
+  close $handle
+  if {$violations > 0} {
+    utl::error FLW 603 "the router left $violations violations after the ECO"
+  }
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULT
+read_extracted_wires $::env(RESULTS_DIR)/eco_after.spef
+report_slack "after the ECO"
+report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
+report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1
+
+set missing [unbuffered_ports]
+if {[llength $missing]} {
+  utl::error FLW 604 "[llength $missing] ports meet logic with no buffer: [lmap bterm [lrange $missing 0 4] {$bterm getName}]"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

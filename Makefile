@@ -22,6 +22,7 @@ TOP_RESULTS := $(TOP)/orfs/results/asap7/skew_tracker/base
 .PHONY: ci signoff all synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
   cts-lane cts-top route-lane route-top final-lane final-top views pictures ci ci-flow \
   clean-lane clean-top FORCE
+.DEFAULT_GOAL := all
 all: place-lane final-lane views place-top final-top pictures
 
 # CONTENT STAMPS

@@ -8,7 +8,7 @@ LANE_BASE := build/skew_lane/orfs/results/asap7/skew_lane/base
 TOP_BASE := build/skew_tracker/orfs/results/asap7/skew_tracker/base
 
 FLAT_NETLISTS := build/skew_lane/final.v build/skew_tracker/final.v
-FLAT_TOP_SPEF := $(TOP_BASE)/6_final.spef
+FLAT_TOP_SPEF := build/skew_tracker/final.spef
 FLAT_LANE_SPEF := $(LANE_BASE)/6_final.spef
 # One entry for each lane instance, u_lane0 first.
 FLAT_LANE_SPEFS = $(foreach lane,0 1 2 3 4 5 6 7,$(FLAT_LANE_SPEF))

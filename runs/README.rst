@@ -105,6 +105,17 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 39,161 placed cells
 
+   * - R08
+     - top
+     - ECO on the finished top; sign-off slack, clocks, electrical
+     - +41.0
+     - 0
+     - +12.7
+     -
+     - 0
+     -
+
+
 Records
 =======
 
@@ -115,3 +126,6 @@ Records
 - ``r05_gate_window_and_chain_ends.rst``: the dropped multicycle and the
   scan chain ends in ``func``.
 - ``r06_top_signoff.rst``: the first whole sign-off of the top.
+- ``r07_held_strobes.rst``: held errors and loads lost at every restart.
+- ``r08_top_closure.rst``: the top's port buffers, SRAM clock pins, hold
+  margin and ECO stage, and the placement check's fault.

@@ -143,13 +143,19 @@ assign lane_stopped = ~lane_pending;
 // CHECK OF THE GATE WINDOW
 // The constraints give the clk_quarter readers of lane_pending four clk_core
 // periods, which holds only while it loads at clk_quarter edges alone.
+// The check starts once a reset has been seen, because before that every
+// register holds its random start state.
 reg [7:0] pending_before;
 reg       boundary_before;
+reg       window_check_armed = 1'b0;
 
 always @(posedge top_clk_core) begin
     pending_before <= lane_pending;
     boundary_before <= quarter_boundary;
-    if (rst_core_n && !boundary_before) begin
+    if (!rst_core_n) begin
+        window_check_armed <= 1'b1;
+    end
+    if (window_check_armed && rst_core_n && !boundary_before) begin
         assert (lane_pending == pending_before) else $error("lane_pending changed away from a clk_quarter edge");
     end
 end

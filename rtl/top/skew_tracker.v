@@ -1079,9 +1079,13 @@ end
 // has its error held by the combiner, so its wait is dropped instead of checked.
 reg [7:0]  loop_waiting;
 reg [23:0] loop_cycles;
+reg        loop_check_armed = 1'b0;   // a reset has been seen
 integer    loop_lane;
 
 always @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+        loop_check_armed <= 1'b1;
+    end
     for (loop_lane = 0; loop_lane < 8; loop_lane = loop_lane + 1) begin
         if (!rst_quarter_n | ~lane_clocked[loop_lane] | interp_strobe[loop_lane]) begin
             loop_waiting[loop_lane] <= 1'b0;
@@ -1089,7 +1093,7 @@ always @(posedge clk_quarter) begin
             loop_waiting[loop_lane] <= 1'b1;
             loop_cycles[3*loop_lane +: 3] <= 3'd1;
         end else if (loop_waiting[loop_lane]) begin
-            assert (loop_cycles[3*loop_lane +: 3] != 3'd7) else $error("lane %0d: no interp_valid within 7 clk_quarter cycles of its tone", loop_lane);
+            assert (!loop_check_armed || loop_cycles[3*loop_lane +: 3] != 3'd7) else $error("lane %0d: no interp_valid within 7 clk_quarter cycles of its tone", loop_lane);
             loop_cycles[3*loop_lane +: 3] <= loop_cycles[3*loop_lane +: 3] + 3'd1;
         end
     end

@@ -115,6 +115,16 @@ and is an estimate. Records of the runs follow the table.
      - 0
      -
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``50baccf``. The last changes before it came
+from failing runs: the held strobes of run R07 (bench runs ``stop`` and
+``dropout``) and the assertions that fired from the random start of the
+lane's netlist simulation (18 of 18 runs). From here an RTL change needs a
+reason from a report, a review finding or a failing test, and its record
+names it.
+
 
 Records
 =======

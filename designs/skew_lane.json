@@ -52,7 +52,8 @@
       "+test=stop",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=tapset"
+      "+test=tapset",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

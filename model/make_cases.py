@@ -107,6 +107,13 @@ def build_cases():
     cases["fullscale"] = [[-128] * 128, square, half_dc, extremes] + clipped
 
     cases["silent"] = [[0] * 128 for _ in range(8)]
+
+    # spread offsets of the opposite sign, so lane 0 trails its carrier's mean
+    mirrored_turns = [-0.40, 0.45, 0.45]
+    cases["mirrored"] = [lane0] + [
+        rail_at_phase(rails[i], reference + round(turns * model.TURN))
+        for i, turns in zip(range(1, 4), mirrored_turns)
+    ] + carrier_b
     return cases
 
 
@@ -185,6 +192,10 @@ The fullscale blocks give the largest bins that 8-bit samples allow: bin 0 of
 lane 0 has a power of 32,768 and bin 0 of lane 2 a tone product of 8,192.
 Sixteen such blocks fill half of the 20-bit power field, so no accumulator
 field saturates within a bank of at most 16 blocks.
+
+The mirrored case is the spread case with its offsets negated. Lane 0 then
+trails its carrier's mean, and its error is about -98,000, more than 65,536
+in magnitude.
 
 {rows}
 """

@@ -141,6 +141,7 @@ module skew_tracker_tb;
       "stop":      test_stop();
       "resets":    test_resets();
       "tapset":    test_tapset();
+      "limits":    test_limits();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
 

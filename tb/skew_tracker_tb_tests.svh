@@ -557,6 +557,71 @@
     end
   endtask
 
+  // LIMITS
+  task automatic test_limits();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit matched;
+    longint lane_error;
+
+    // every tone below the presence threshold
+    start_run("aligned", 1'b1);
+    register_write(TONE_THRESHOLD_ADDRESS, 32'd64);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (tone_present(lane)) error($sformatf("aligned lane %0d reaches a threshold of 64", lane));
+    end
+    run_lanes(8'hFF);
+    wait_half_cycles(4 * block_period);
+    register_read(LANE_STATUS_ADDRESS, status);
+    if (status[15:8] !== 8'h00) error($sformatf("LANE_STATUS present bits 0x%02h above every tone", status[15:8]));
+    for (int lane = 0; lane < lane_count; lane++) begin
+      register_read(lane_tone_address(lane), data);
+      matched = 1'b0;
+      for (int word = 0; word < lane_count; word++) begin
+        if (data[15:0] === case_phase[lane][word]) matched = 1'b1;
+      end
+      if (!matched || data[16] !== 1'b0 || data[31:24] < 8'd2) begin
+        error($sformatf("lane %0d: LANE_TONE 0x%08h with every tone below the threshold", lane, data));
+      end
+    end
+
+    // integral at both limits from the first update
+    reset_assert(1'b1, 1'b0);
+    load_all("spread");
+    register_write(TONE_THRESHOLD_ADDRESS, 32'd16);
+    register_write(LOOP_GAIN_ADDRESS, 32'h0000_0002);
+    reset_release(1'b1, 1'b0, RESET_CYCLES);
+    predict_first_round();
+    for (int round = 0; round < 3; round++) begin
+      wait_rounds(0, 1);
+      check_lane_registers(8'hFF);
+    end
+    if (loop_integral[0] != 64'sh7FFF_FFFF || loop_integral[2] != -64'sh8000_0000) begin
+      error($sformatf("spread case: integrals %0d and %0d are not at their limits",
+                      loop_integral[0], loop_integral[2]));
+    end
+
+    // lock threshold against an error beyond 16 bits
+    reset_assert(1'b1, 1'b0);
+    load_all("mirrored");
+    register_write(LOOP_GAIN_ADDRESS, 32'h0000_0A04);
+    register_write(LOCK_THRESHOLD_ADDRESS, 32'h0001_0000);
+    reset_release(1'b1, 1'b0, RESET_CYCLES);
+    predict_first_round();
+    wait_rounds(0, 2);
+    check_lane_registers(8'hFF);
+    lane_error = last_error[0];
+    if (lane_error > -64'sh1_0000 || loop_locked[0]) error($sformatf("mirrored case: lane 0 error %0d", lane_error));
+    register_write(LOCK_THRESHOLD_ADDRESS, 32'(-lane_error));
+    wait_rounds(0, 1);
+    check_lane_registers(8'hFF);
+    if (!loop_locked[0]) error("lane 0 is not locked with the threshold at its error");
+    register_write(LOCK_THRESHOLD_ADDRESS, 32'(-lane_error - 1));
+    wait_rounds(0, 1);
+    check_lane_registers(8'hFF);
+    if (loop_locked[0]) error("lane 0 is locked with the threshold one below its error");
+  endtask
+
   // RESETS
   bit traffic_on = 1'b0;
   int traffic_count = 0;

@@ -131,3 +131,26 @@ Second round
      - ``error_phase`` is 20 bits, four more than the phase, which holds the
        largest error of 7.5 turns.
      - ``test=loop``, case ``spread``
+
+Weaknesses found by verification
+================================
+
+These came from the mutant runs and from tracing the stop protocol in
+simulation. None changes a specified output, and each stays listed.
+
+- The combiner's hold of an error for a stopped lane is never used. A lane's
+  last tone reaches ``state_idle`` at the earliest 1.5 ``clk_quarter`` cycles
+  later, the top's gate window closes one edge after that, and the error
+  reaches the lane at exactly its last edge. A probe over 600 random stop and
+  restart sequences saw 14,003 skipped lane edges and no held error. The hold
+  stays as protection should that timing change, and no test can reach it.
+- Four lane mutants survive the bench and change no specified output: the
+  negative clamp of a bin's tone product cannot be reached with 8-bit samples
+  (at most 16,384 after the block shift, against -32,768); a stray write in
+  the bin-32 tone step lands on a register after its last read in the block;
+  ``bin_power`` between valids is not specified and the top samples it only
+  with ``bin_valid``; and ``tone_hit`` stuck at one has no effect because
+  the schedule always issues tone and square products together.
+- ``state_idle`` ignoring ``interp_valid`` needs ``interp_valid`` at an edge
+  that the lane passes with ``cfg_run`` low, which a run bit written over
+  the register port cannot produce.

@@ -46,3 +46,14 @@ prove_equal = $(EQCHECK) --config $(1)
 sim_libraries = $(addprefix -v ,$(1))
 sim_define = +define+$(1)
 SIM_CHECK_OPTIONS = -nospecify --threads 4
+
+# POWER AND LOOP CHECKS
+# Options of the simulator for the gate-level runs of scripts/checks_power.mk.
+# Cell registers and latches start from a seeded random state, as at
+# power-up, because a root clock gate whose latch starts unknown keeps its
+# clock unknown through reset. Other variables start at zero.
+# $(call sim_gate_start,SEED)
+sim_gate_start = -initreg random:$(1) --x-initial 0
+# $(call sim_activity,SAIF,SCOPE,FROM_PS) counts activity from FROM_PS to the
+# end of the run.
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)

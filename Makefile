@@ -136,7 +136,7 @@ final-top: $(TOP)/final.odb
 # and SPEF.
 TOP_ECO_RESULTS := $(TOP)/orfs/results/asap7/skew_tracker/eco
 TOP_ECO_INPUTS := $(TOP)/finish.odb $(LANE)/final.gds flow/skew_tracker/eco.tcl flow/skew_tracker/port_buffers.tcl \
-  flow/skew_tracker/final_pre.tcl
+  flow/skew_tracker/final_pre.tcl flow/skew_tracker/cts_sites.tcl
 $(eval $(call content_stamp,$(TOP)/stamps/final,$(TOP_ECO_INPUTS) $(FLOW_COMMON) flow/skew_tracker/config.mk))
 $(TOP)/final.odb: $(TOP)/stamps/final
 	@echo "skew_tracker: final (ECO)"

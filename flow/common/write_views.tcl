@@ -24,8 +24,13 @@ if {$routed} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 # A routed lane is extracted at this corner alone; a placed one is estimated.
+# Timing sees the extracted wires only once they are read back as SPEF, and
+# without that the view carried the lane's clock trees without their wires.
 if {$routed} {
+  set spef [file rootname $::env(LAYOUT_OUT)].spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -40,6 +40,7 @@ export SCAN_CHAINS = 4
 export CLOCK_BALANCE = clk_core clk_half clk_quarter
 export CLOCK_BALANCE_PS = 15
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_PIN_CELL = BUFx8_ASAP7_75t_L
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

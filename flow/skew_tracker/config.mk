@@ -72,6 +72,14 @@ export HOLD_SLACK_MARGIN = 20
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/skew_tracker/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/skew_tracker/cts_post.tcl
+export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_BRANCH_CELL = BUFx4_ASAP7_75t_L
+# Pads in front of root gates, slowest first, 26 down to 17 ps each at the
+# slow corner. They start in the trees' own threshold flavour, and the balance
+# may give some another flavour so that the fast corner meets too.
+export CLOCK_PAD_CELLS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
+export CLOCK_PAD_PS = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -87,4 +87,6 @@ dict for {key iterms} $pin_groups {
 }
 utl::info FLW 402 "[llength $::sram_clock_pins] SRAM clock pins on [dict size $pin_groups] buffers of their own"
 
+source $::env(FLOW_SCRIPTS)/skew_tracker/cts_pads.tcl
+
 source $::env(FLOW_SCRIPTS)/common/cts_post.tcl

@@ -17,3 +17,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 401 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+source $::env(FLOW_SCRIPTS)/skew_tracker/cts_trunk.tcl

@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/skew_tracker/port_buffers.tcl
+source $::env(PROJECT_DIR)/flow/skew_tracker/cts_sites.tcl
 
 # Extracted wires of the layout as it stands, one read for each corner.
 proc read_extracted_wires {spef} {
@@ -44,6 +45,42 @@ define_process_corner -ext_model_index 0 X
 read_extracted_wires $::env(RESULTS_DIR)/eco_before.spef
 report_slack "before the ECO"
 
+# CLOCK PADS
+# The pads in front of the top's gates were set on estimated wires, which
+# make the long trunk to the lanes later than extraction does. On extracted
+# wires each pad takes the threshold flavour that brings the top's registers
+# nearest the lanes' at both corners. Flavours share a footprint, so no wire
+# moves.
+proc clock_pads {gate} {
+  set pads {}
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match "clock_pad*" [[$driver getInst] getName]]} {
+    lappend pads [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $pads
+}
+
+unset_timing_derate
+note_clock_sinks
+set sites [root_gates]
+set lane_gates [lane_gates $sites]
+foreach entry [dict get $sites top] {
+  set gate [lindex $entry 0]
+  set clock [top_gate_clock $gate]
+  set targets [dict create max [lane_register_target $lane_gates $clock max] \
+    min [lane_register_target $lane_gates $clock min]]
+  set measure [list mean_register_arrival $gate]
+  set before [clock_gaps $measure $targets]
+  refine_pads [clock_pads $gate] $measure $targets flavours $::env(CLOCK_PAD_PS)
+  set after [clock_gaps $measure $targets]
+  utl::info FLW 605 [format "%s: top registers from the lanes' %.1f ps at the slow corner and %.1f at the fast,\
+    before %.1f and %.1f" $clock [expr {-[dict get $after max]}] [expr {-[dict get $after min]}] \
+    [expr {-[dict get $before max]}] [expr {-[dict get $before min]}]]
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # REPAIR
 # Each cell's master and each net's pins are noted first, so that only what
 # the repair touched is placed and routed again.
@@ -60,6 +97,32 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# SCAN ENABLE BRANCHES
+# The repair leaves nets under case analysis alone, and scan_en is held in
+# both modes, so a weak buffer of its tree can keep 30 or more loads. One
+# BUFx2 with 37 read 364 ps at sign-off against the 320 ps limit. Every buffer
+# of the tree with many loads is made a BUFx4f of its own flavour.
+set scan_branches 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUFx\d+f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    lappend pending $output
+    if {[llength [$output getITerms]] > 16 && [[$inst getMaster] getName] in [list BUFx2_ASAP7_75t_$flavour BUFx3_ASAP7_75t_$flavour]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour]
+      incr scan_branches
+    }
+  }
+}
+utl::info FLW 606 "$scan_branches scan enable buffers made stronger"
+
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 

@@ -88,3 +88,35 @@ flat-timing-bad-input:
 	if [ $$result_bad_input_flat -eq 0 ]; then echo "flat-timing: the bad input passed"; exit 1; fi; \
 	grep -s -q 'tapset_.*NOT EXPLAINED' $(CHECKS_DIR)/bad_input_flat.rpt \
 	  || { echo "flat-timing: the bad input did not fail on its unconstrained outputs"; exit 1; }
+
+# PLACEMENT LEGALITY
+# The layout tool's own check_placement on each level's final database. It
+# stands in for the sign-off's placement check, which stops on the top's
+# fence over the gap in its rows. The bad input moves one lane cell onto its
+# neighbour and must fail on the overlap.
+PLACEMENT_LEVELS := skew_lane skew_tracker
+
+.PHONY: placement-legal placement-legal-bad-input
+
+placement-legal: placement-legal-bad-input
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/placement_skew_*.rpt
+	@status=0; \
+	$(foreach level,$(PLACEMENT_LEVELS),\
+	  $(call layout_script,$(level),scripts/placement_legal.tcl,$(CHECKS_DIR)/placement_$(level).log) \
+	    LAYOUT_IN=$(CURDIR)/build/$(level)/final.odb LAYOUT_OUT=$(CURDIR)/$(CHECKS_DIR)/placement_$(level).rpt \
+	    > /dev/null || status=1; \
+	  grep -s -E '^placement .*: (PASS|FAIL),' $(CHECKS_DIR)/placement_$(level).rpt \
+	    || { echo "placement $(level): no verdict"; status=1; };) \
+	exit $$status
+
+placement-legal-bad-input:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/placement_bad_input.rpt
+	@if $(call layout_script,skew_lane,scripts/placement_legal.tcl,$(CHECKS_DIR)/placement_bad_input.log) \
+	    LAYOUT_IN=$(CURDIR)/build/skew_lane/final.odb LAYOUT_OUT=$(CURDIR)/$(CHECKS_DIR)/placement_bad_input.rpt \
+	    PLACEMENT_BAD_INPUT=1 > /dev/null 2>&1; then \
+	  echo "placement-legal: the bad input passed"; exit 1; fi; \
+	grep -s -q -E '^placement .*: FAIL, .*overlap' $(CHECKS_DIR)/placement_bad_input.rpt \
+	  || { echo "placement-legal: the bad input did not fail on its overlap"; exit 1; }; \
+	echo "placement-legal: the bad input failed on its overlap"

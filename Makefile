@@ -8,6 +8,7 @@ include flow/common/platform.mk
 include tools/tools.mk
 include scripts/checks_function.mk
 include scripts/checks_timing.mk
+include scripts/checks_power.mk
 
 SDC_skew_lane ?= constraints/skew_lane.sdc
 SDC_skew_tracker ?= constraints/skew_tracker.sdc
@@ -215,7 +216,7 @@ ci-flow: place-lane views place-top final-top pictures
 
 # Whole sign-off of both levels and our own checks, outside CI. The lane
 # runs first, since the top's run needs its verdict.
-signoff: all clock-report flat-timing checks-function
+signoff: all clock-report flat-timing placement-legal idle-power loop-latency checks-function
 	signoff run signoff/skew_lane.toml -j 4 --out build/signoff/skew_lane; lane=$$?; \
 	signoff run signoff/skew_tracker.toml -j 4 --out build/signoff/skew_tracker; top=$$?; \
 	exit $$((lane | top))

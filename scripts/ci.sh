@@ -46,8 +46,8 @@ step model python3 model/check_model.py
 step model-bad-input must_fail python3 model/check_model.py --break split
 
 # FUNCTION
-signoff_step function-lane signoff/skew_lane.toml --only lock,design,bench
-signoff_step function-top signoff/skew_tracker.toml --only lock,design,bench
+signoff_step function-lane signoff/skew_lane.toml --only lock,design,bench,coverage,mutants -j 4
+signoff_step function-top signoff/skew_tracker.toml --only lock,design,bench,coverage,mutants -j 4
 
 # FLOW AT FULL SIZE
 step flow make --no-print-directory ci-flow
@@ -74,6 +74,13 @@ step slvt-share make --no-print-directory slvt-share
 # EQUIVALENCE OF THE LAST NETLISTS
 step equivalence-lane make --no-print-directory equivalence-lane
 step equivalence-top make --no-print-directory equivalence-top
+
+# OWN CHECKS ON THE ROUTED LEVELS
+# Each target runs its bad input first, which must fail.
+step clock-report make --no-print-directory clock-report
+step flat-timing make --no-print-directory flat-timing
+step placement-legal make --no-print-directory placement-legal
+step loop-latency make --no-print-directory loop-latency
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -115,6 +115,17 @@ and is an estimate. Records of the runs follow the table.
      - 0
      -
 
+   * - R09
+     - lane
+     - whole sign-off
+     - +36.8
+     - 0
+     - +1.2
+     -
+     - 0
+     - 33,292 placed cells
+
+
 RTL freeze
 ==========
 
@@ -139,3 +150,5 @@ Records
 - ``r07_held_strobes.rst``: held errors and loads lost at every restart.
 - ``r08_top_closure.rst``: the top's port buffers, SRAM clock pins, hold
   margin and ECO stage, and the placement check's fault.
+- ``r09_clock_balance_and_lane_signoff.rst``: the lane views' missing wires,
+  the clock balance across the levels, and the lane's whole run.

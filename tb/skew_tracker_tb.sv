@@ -6,8 +6,8 @@ module skew_tracker_tb;
   // DESIGN PORTS
   logic clk_core = 1'b0;
   logic scan_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic s_axi_aresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic s_axi_aresetn = 1'b1;
   logic [1023:0] sample_data = '0;
   logic [7:0] sample_valid = '0;
   wire [511:0] tapset_taps;

@@ -109,7 +109,10 @@
 
   // The first joint reset starts from an unknown counter, so it waits on
   // clk_core alone and then checks that divider_phase counts.
+  // The resets fall just after time 0 and before the first clk_core edge, so
+  // the synchronizers assert on a real edge whatever state the design starts in.
   task automatic initial_reset();
+    #(period_ns * 0.05);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     port_reset = 1'b1;

@@ -154,3 +154,14 @@ simulation. None changes a specified output, and each stays listed.
 - ``state_idle`` ignoring ``interp_valid`` needs ``interp_valid`` at an edge
   that the lane passes with ``cfg_run`` low, which a run bit written over
   the register port cannot produce.
+- The phase counter is loaded at the start of a joint reset, which a
+  register sees as ``joint_reset`` rising past ``joint_reset_seen``. When both
+  registers power up at one, the first joint reset never loads it, and the
+  divided clocks keep the counter's power-up phase. Every gate still opens in
+  phase and every reset keeps its length, but the alignment of the divided
+  edges to reset release then varies by up to three ``clk_core`` periods.
+  The ``limits`` run depends on that alignment and fails from two of the
+  four netlist starts. An edge detector that cannot start in the "seen"
+  state (for example one cleared by the asynchronous reset assertion) would
+  remove the dependence. It is not done yet, because the RTL is frozen and
+  the change needs a new run of both levels.

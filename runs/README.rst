@@ -125,6 +125,16 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 33,292 placed cells
 
+   * - R10
+     - top
+     - whole sign-off on R09
+     - +30.2
+     - 0
+     - +13.9
+     -
+     - 0
+     - 40,639 placed cells
+
 
 RTL freeze
 ==========
@@ -152,3 +162,4 @@ Records
   margin and ECO stage, and the placement check's fault.
 - ``r09_clock_balance_and_lane_signoff.rst``: the lane views' missing wires,
   the clock balance across the levels, and the lane's whole run.
+- ``r10_top_signoff.rst``: the top's second whole run.

@@ -95,35 +95,36 @@ reason = "the tester holds both resets high through shift, and the synchronizer 
 
 # POWER
 
-# Bump sites on M9 at a 50 um pitch over the 470 x 230 um outline: VDD in the
-# columns at x = 10 + 50i, VSS at x = 35 + 50i, rows at y = 15 + 50j. The
-# power grid places an M9 strap of each net through its columns.
+# Bump sites on M9 at a 50 um pitch, one on every second strap of each net:
+# VDD on the straps at x = 8.68 + 50i, VSS at x = 31.08 + 50i, rows at
+# y = 15 + 50j and a last row at 200, since the straps end at 206.9 um.
 [power]
 workload = "test=workload"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 sources.VDD = [
-    ["M9", 10.0, 15.0], ["M9", 10.0, 65.0], ["M9", 10.0, 115.0], ["M9", 10.0, 165.0], ["M9", 10.0, 215.0],
-    ["M9", 60.0, 15.0], ["M9", 60.0, 65.0], ["M9", 60.0, 115.0], ["M9", 60.0, 165.0], ["M9", 60.0, 215.0],
-    ["M9", 110.0, 15.0], ["M9", 110.0, 65.0], ["M9", 110.0, 115.0], ["M9", 110.0, 165.0], ["M9", 110.0, 215.0],
-    ["M9", 160.0, 15.0], ["M9", 160.0, 65.0], ["M9", 160.0, 115.0], ["M9", 160.0, 165.0], ["M9", 160.0, 215.0],
-    ["M9", 210.0, 15.0], ["M9", 210.0, 65.0], ["M9", 210.0, 115.0], ["M9", 210.0, 165.0], ["M9", 210.0, 215.0],
-    ["M9", 260.0, 15.0], ["M9", 260.0, 65.0], ["M9", 260.0, 115.0], ["M9", 260.0, 165.0], ["M9", 260.0, 215.0],
-    ["M9", 310.0, 15.0], ["M9", 310.0, 65.0], ["M9", 310.0, 115.0], ["M9", 310.0, 165.0], ["M9", 310.0, 215.0],
-    ["M9", 360.0, 15.0], ["M9", 360.0, 65.0], ["M9", 360.0, 115.0], ["M9", 360.0, 165.0], ["M9", 360.0, 215.0],
-    ["M9", 410.0, 15.0], ["M9", 410.0, 65.0], ["M9", 410.0, 115.0], ["M9", 410.0, 165.0], ["M9", 410.0, 215.0],
-    ["M9", 460.0, 15.0], ["M9", 460.0, 65.0], ["M9", 460.0, 115.0], ["M9", 460.0, 165.0], ["M9", 460.0, 215.0],
+    ["M9", 8.68, 15.0], ["M9", 8.68, 65.0], ["M9", 8.68, 115.0], ["M9", 8.68, 165.0], ["M9", 8.68, 200.0],
+    ["M9", 58.68, 15.0], ["M9", 58.68, 65.0], ["M9", 58.68, 115.0], ["M9", 58.68, 165.0], ["M9", 58.68, 200.0],
+    ["M9", 108.68, 15.0], ["M9", 108.68, 65.0], ["M9", 108.68, 115.0], ["M9", 108.68, 165.0], ["M9", 108.68, 200.0],
+    ["M9", 158.68, 15.0], ["M9", 158.68, 65.0], ["M9", 158.68, 115.0], ["M9", 158.68, 165.0], ["M9", 158.68, 200.0],
+    ["M9", 208.68, 15.0], ["M9", 208.68, 65.0], ["M9", 208.68, 115.0], ["M9", 208.68, 165.0], ["M9", 208.68, 200.0],
+    ["M9", 258.68, 15.0], ["M9", 258.68, 65.0], ["M9", 258.68, 115.0], ["M9", 258.68, 165.0], ["M9", 258.68, 200.0],
+    ["M9", 308.68, 15.0], ["M9", 308.68, 65.0], ["M9", 308.68, 115.0], ["M9", 308.68, 165.0], ["M9", 308.68, 200.0],
+    ["M9", 358.68, 15.0], ["M9", 358.68, 65.0], ["M9", 358.68, 115.0], ["M9", 358.68, 165.0], ["M9", 358.68, 200.0],
+    ["M9", 408.68, 15.0], ["M9", 408.68, 65.0], ["M9", 408.68, 115.0], ["M9", 408.68, 165.0], ["M9", 408.68, 200.0],
+    ["M9", 458.68, 15.0], ["M9", 458.68, 65.0], ["M9", 458.68, 115.0], ["M9", 458.68, 165.0], ["M9", 458.68, 200.0],
 ]
 sources.VSS = [
-    ["M9", 35.0, 15.0], ["M9", 35.0, 65.0], ["M9", 35.0, 115.0], ["M9", 35.0, 165.0], ["M9", 35.0, 215.0],
-    ["M9", 85.0, 15.0], ["M9", 85.0, 65.0], ["M9", 85.0, 115.0], ["M9", 85.0, 165.0], ["M9", 85.0, 215.0],
-    ["M9", 135.0, 15.0], ["M9", 135.0, 65.0], ["M9", 135.0, 115.0], ["M9", 135.0, 165.0], ["M9", 135.0, 215.0],
-    ["M9", 185.0, 15.0], ["M9", 185.0, 65.0], ["M9", 185.0, 115.0], ["M9", 185.0, 165.0], ["M9", 185.0, 215.0],
-    ["M9", 235.0, 15.0], ["M9", 235.0, 65.0], ["M9", 235.0, 115.0], ["M9", 235.0, 165.0], ["M9", 235.0, 215.0],
-    ["M9", 285.0, 15.0], ["M9", 285.0, 65.0], ["M9", 285.0, 115.0], ["M9", 285.0, 165.0], ["M9", 285.0, 215.0],
-    ["M9", 335.0, 15.0], ["M9", 335.0, 65.0], ["M9", 335.0, 115.0], ["M9", 335.0, 165.0], ["M9", 335.0, 215.0],
-    ["M9", 385.0, 15.0], ["M9", 385.0, 65.0], ["M9", 385.0, 115.0], ["M9", 385.0, 165.0], ["M9", 385.0, 215.0],
-    ["M9", 435.0, 15.0], ["M9", 435.0, 65.0], ["M9", 435.0, 115.0], ["M9", 435.0, 165.0], ["M9", 435.0, 215.0],
+    ["M9", 31.08, 15.0], ["M9", 31.08, 65.0], ["M9", 31.08, 115.0], ["M9", 31.08, 165.0], ["M9", 31.08, 200.0],
+    ["M9", 81.08, 15.0], ["M9", 81.08, 65.0], ["M9", 81.08, 115.0], ["M9", 81.08, 165.0], ["M9", 81.08, 200.0],
+    ["M9", 131.08, 15.0], ["M9", 131.08, 65.0], ["M9", 131.08, 115.0], ["M9", 131.08, 165.0], ["M9", 131.08, 200.0],
+    ["M9", 181.08, 15.0], ["M9", 181.08, 65.0], ["M9", 181.08, 115.0], ["M9", 181.08, 165.0], ["M9", 181.08, 200.0],
+    ["M9", 231.08, 15.0], ["M9", 231.08, 65.0], ["M9", 231.08, 115.0], ["M9", 231.08, 165.0], ["M9", 231.08, 200.0],
+    ["M9", 281.08, 15.0], ["M9", 281.08, 65.0], ["M9", 281.08, 115.0], ["M9", 281.08, 165.0], ["M9", 281.08, 200.0],
+    ["M9", 331.08, 15.0], ["M9", 331.08, 65.0], ["M9", 331.08, 115.0], ["M9", 331.08, 165.0], ["M9", 331.08, 200.0],
+    ["M9", 381.08, 15.0], ["M9", 381.08, 65.0], ["M9", 381.08, 115.0], ["M9", 381.08, 165.0], ["M9", 381.08, 200.0],
+    ["M9", 431.08, 15.0], ["M9", 431.08, 65.0], ["M9", 431.08, 115.0], ["M9", 431.08, 165.0], ["M9", 431.08, 200.0],
+    ["M9", 481.08, 15.0], ["M9", 481.08, 65.0], ["M9", 481.08, 115.0], ["M9", 481.08, 165.0], ["M9", 481.08, 200.0],
 ]
 
 [[allow]]

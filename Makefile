@@ -115,6 +115,7 @@ $(eval $(call layout_stage,$(1),final,build/$(1)/route.odb $(2),do-finish do-gds
   && cp 6_final.def $(CURDIR)/build/$(1)/final.def && cp 6_final.v $(CURDIR)/build/$(1)/final.v))
 endef
 $(eval $(call back_end,skew_lane))
+$(LANE)/final.gds $(LANE)/final.def: $(LANE)/final.odb ;
 
 # The top's flow ends at its finish stage, and the ECO stage below makes the
 # final database from it.

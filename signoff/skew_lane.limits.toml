@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_block_half_cycles"
 max = 200
+
+# Outline from 68% starting utilization of the first synthesis (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 6800

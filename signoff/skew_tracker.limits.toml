@@ -63,3 +63,14 @@ macro_mw.fakeram_256x64 = 2.5
 [[goal]]
 figure = "bench_block_half_cycles"
 max = 200
+
+# Outline from the lanes at 68% starting utilization, their channels and the band (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 107500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2

@@ -53,7 +53,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=tapset",
-      "+test=limits"
+      "+test=limits",
+      "+test=limits +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=limits +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/spec.rst",

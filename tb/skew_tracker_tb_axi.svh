@@ -11,6 +11,10 @@
   int read_done_half = -1000;
   int write_accept_half = 0;             // half_count of the last address handshake
   int read_accept_half = 0;
+  real write_accept_time = 0.0;          // time of the clk_half edge that took the address
+  real read_accept_time = 0.0;
+  real write_response_time = 0.0;        // time of the sample that saw the response
+  real read_response_time = 0.0;
 
   // Each channel has one engine process. The tasks below only hand a
   // request to it, which keeps every call site small.
@@ -64,10 +68,12 @@
         end
         response_done = 1'b1;
         write_response = s_axi_bresp;
+        write_response_time = $realtime;
       end
       if (s_axi_awvalid && s_axi_awready === 1'b1) begin
         address_done = 1'b1;
         write_accept_half = half_count;
+        write_accept_time = $realtime + period_ns / 2.0;
       end
       if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1'b1;
       wait_drive();
@@ -119,11 +125,13 @@
         if (!address_done) error($sformatf("read data from 0x%04h before its address", read_address));
         response_done = 1'b1;
         read_response = s_axi_rresp;
+        read_response_time = $realtime;
         read_data = s_axi_rdata;
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         address_done = 1'b1;
         read_accept_half = half_count;
+        read_accept_time = $realtime + period_ns / 2.0;
       end
       wait_drive();
       if (address_done) s_axi_arvalid = 1'b0;

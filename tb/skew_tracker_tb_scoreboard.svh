@@ -321,6 +321,22 @@
   int updates_seen [8];
   longint last_error [8];
 
+  // STARTING WORD
+  // The datapath reset release alone decides the capture's starting word,
+  // which then holds until the next datapath reset. Every word that explains
+  // all rounds since that reset keeps a loop state of its own, so a later
+  // round or LANE_TONE read can settle the word with the lanes' history intact.
+  bit [7:0] epoch_words;                 // words that explain every round since the reset
+  int epoch_word;                        // the word whose state is in loop_integral and the rest
+  longint word_integral [8][8];          // lane, word
+  longint word_phase [8][8];
+  bit word_locked [8][8];
+  longint word_error [8][8];
+  int word_saved_count [8][8];
+  int word_saved_pointer [8][8];
+  longint word_saved_integral [8][8][64];
+  longint word_saved_phase [8][8][64];
+
   // ROUNDS
   bit [3:0] round_lanes [2];
   bit round_open [2];
@@ -333,7 +349,6 @@
   bit [7:0] word_mask [2];               // starting words that explain the last round
   int round_start_half = -1000;          // first tapset_valid of the latest round
   int lane_word [8];
-  bit [7:0] lane_word_mask [8];
   int lane_offset [8];
   bit lane_offset_known [8];
   bit scoreboard_on = 1'b0;
@@ -350,6 +365,37 @@
   logic [31:0] tap_held;
   int prewrite_queue [$];
   bit prewrite_on = 1'b0;
+
+  // Gives every word the lane's present state, after a change that does not
+  // depend on the word.
+  function automatic void share_state(int lane);
+    for (int word = 0; word < lane_count; word++) begin
+      word_integral[lane][word] = loop_integral[lane];
+      word_phase[lane][word] = loop_phase[lane];
+      word_locked[lane][word] = loop_locked[lane];
+      word_error[lane][word] = last_error[lane];
+      word_saved_count[lane][word] = saved_count[lane];
+      word_saved_pointer[lane][word] = saved_pointer[lane];
+      word_saved_integral[lane][word] = saved_integral[lane];
+      word_saved_phase[lane][word] = saved_phase[lane];
+    end
+  endfunction
+
+  function automatic void adopt_word(int word);
+    epoch_word = word;
+    for (int carrier = 0; carrier < carrier_count; carrier++) round_word[carrier] = word;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      loop_integral[lane] = word_integral[lane][word];
+      loop_phase[lane] = word_phase[lane][word];
+      loop_locked[lane] = word_locked[lane][word];
+      last_error[lane] = word_error[lane][word];
+      saved_count[lane] = word_saved_count[lane][word];
+      saved_pointer[lane] = word_saved_pointer[lane][word];
+      saved_integral[lane] = word_saved_integral[lane][word];
+      saved_phase[lane] = word_saved_phase[lane][word];
+      lane_word[lane] = word;
+    end
+  endfunction
 
   function automatic void scoreboard_reset();
     for (int lane = 0; lane < lane_count; lane++) begin
@@ -376,6 +422,9 @@
       round_open[carrier] = 1'b0;
       round_lanes[carrier] = '0;
     end
+    epoch_words = 8'hFF;
+    epoch_word = round_word[0];
+    for (int lane = 0; lane < lane_count; lane++) share_state(lane);
   endfunction
 
   // LANE RUN CHANGES
@@ -457,6 +506,7 @@
       loop_locked[lane] = pending_locked[lane];
       lock_known[lane] = 1'b1;
       if (pending_locked[lane]) save_state(lane, pending_integral[lane], pending_phase[lane]);
+      share_state(lane);
       pending_kind[lane] = 0;
       updates_seen[lane]++;
       return;
@@ -484,6 +534,7 @@
       lock_known[lane] = 1'b0;
       reload_due[lane] = 1'b0;
       reloads_seen[lane]++;
+      share_state(lane);
       return;
     end
 
@@ -512,7 +563,7 @@
     for (int slot = 0; slot < slot_count; slot++) begin
       lane = 4 * carrier + slot;
       if (observed[slot]) begin
-        loop_update(loop_integral[lane], loop_phase[lane], lane_error[slot], integral, phase);
+        loop_update(word_integral[lane][word], word_phase[lane][word], lane_error[slot], integral, phase);
         mismatches += check_interp(lane, phase, round_delay[lane], round_taps[lane],
                                    $sformatf("round %0d of carrier %0d, word %0d, error %0d",
                                              rounds_closed[carrier], carrier, word, lane_error[slot]),
@@ -552,6 +603,7 @@
     for (int word = 0; word < lane_count; word++) begin
       word_found[carrier][word] = 0;
       word_best[carrier][word] = '0;
+      if (!epoch_words[word]) continue;
       for (int subset = 0; subset < subset_count; subset++) begin
         if ((4'(subset) & ~possible) == 0
             && round_mismatches(carrier, observed | 4'(subset), observed, word, 1'b0) == 0) begin
@@ -592,6 +644,9 @@
     if (matching == 0) begin
       word = round_word[carrier];
       void'(round_mismatches(carrier, observed, observed, word, 1'b1));
+    end else begin
+      epoch_words = ((epoch_words & word_mask[carrier]) != 0) ? epoch_words & word_mask[carrier] : word_mask[carrier];
+      if (word != epoch_word) adopt_word(word);
     end
     round_word[carrier] = word;
 
@@ -629,7 +684,6 @@
         loop_update(loop_integral[lane], loop_phase[lane], lane_error[slot], integral, phase);
         last_error[lane] = lane_error[slot];
         lane_word[lane] = word;
-        lane_word_mask[lane] = word_mask[carrier];
         previous_present[lane] = 1'b1;
         tone_register_known[lane] = 1'b1;
         tone_results[lane]++;
@@ -650,6 +704,30 @@
           pending_phase[lane] = phase;
           pending_locked[lane] = abs64(lane_error[slot]) <= lock_threshold;
           if (matching > 1) tone_count_known[lane] = 1'b0;
+        end
+      end
+    end
+
+    // the same round from each other word's own state
+    for (int other = 0; other < lane_count; other++) begin
+      bit [3:0] other_members;
+      longint other_error [4];
+      if (!epoch_words[other] && other != word) continue;
+      other_members = (other == word) ? members : observed | word_best[carrier][other];
+      carrier_errors(carrier, other_members, other, other_error);
+      for (int slot = 0; slot < slot_count; slot++) begin
+        lane = 4 * carrier + slot;
+        if (!observed[slot]) continue;
+        loop_update(word_integral[lane][other], word_phase[lane][other], other_error[slot], integral, phase);
+        word_integral[lane][other] = integral;
+        word_phase[lane][other] = phase;
+        word_error[lane][other] = other_error[slot];
+        word_locked[lane][other] = abs64(other_error[slot]) <= lock_threshold;
+        if (word_locked[lane][other]) begin
+          word_saved_integral[lane][other][word_saved_pointer[lane][other]] = integral;
+          word_saved_phase[lane][other][word_saved_pointer[lane][other]] = phase;
+          word_saved_pointer[lane][other] = (word_saved_pointer[lane][other] + 1) % 64;
+          if (word_saved_count[lane][other] < 64) word_saved_count[lane][other]++;
         end
       end
     end
@@ -843,16 +921,16 @@
         register_read(lane_tone_address(lane), data);
         consistent = '0;
         for (int word = 0; word < lane_count; word++) begin
-          if (lane_word_mask[lane][word] && data[15:0] === case_phase[lane][word]) consistent[word] = 1'b1;
+          if (epoch_words[word] && data[15:0] === case_phase[lane][word]) consistent[word] = 1'b1;
         end
         if (consistent == 0 || data[16] !== tone_present(lane)) begin
           error($sformatf("lane %0d: LANE_TONE 0x%08h, expected phase 0x%04h present %0d",
                           lane, data, case_phase[lane][lane_word[lane]], tone_present(lane)));
         end else begin
-          lane_word_mask[lane] = consistent;
-          if (!consistent[lane_word[lane]]) begin
+          epoch_words = consistent;
+          if (!consistent[epoch_word]) begin
             for (int word = lane_count - 1; word >= 0; word--) if (consistent[word]) lane_word[lane] = word;
-            round_word[lane / 4] = lane_word[lane];
+            adopt_word(lane_word[lane]);
           end
         end
         if (tone_count_known[lane] && data[31:24] !== 8'(tone_results[lane])) begin

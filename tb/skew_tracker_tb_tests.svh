@@ -626,9 +626,31 @@
   bit traffic_on = 1'b0;
   int traffic_count = 0;
 
-  function automatic bit datapath_in_reset(int from_half, int to_half);
-    return !rst_n || datapath_reset_half >= from_half - 2 || datapath_release_half >= from_half - 8;
-  endfunction
+  // Datapath accesses judged by the rule of the register port: refused from
+  // the assertion of rst_n until its release reaches clk_half, served after.
+  task automatic datapath_read(input logic [15:0] address, output logic [31:0] data,
+                               output logic [1:0] response, output bit aborted);
+    axi_read(address, data, response, aborted);
+    if (aborted) return;
+    case (datapath_answer(read_accept_time, read_response_time))
+      1: if (response !== SLVERR) error($sformatf("read of 0x%04h served while rst_n holds the datapath", address));
+      2: if (response !== OKAY) error($sformatf("read of 0x%04h refused after the datapath left reset", address));
+      default: ;
+    endcase
+  endtask
+
+  task automatic datapath_write(input logic [15:0] address, input logic [31:0] data,
+                                output logic [1:0] response, output bit aborted, output int answer);
+    axi_write(address, data, 4'hF, response, aborted);
+    answer = 0;
+    if (aborted) return;
+    answer = datapath_answer(write_accept_time, write_response_time);
+    case (answer)
+      1: if (response !== SLVERR) error($sformatf("write to 0x%04h served while rst_n holds the datapath", address));
+      2: if (response !== OKAY) error($sformatf("write to 0x%04h refused after the datapath left reset", address));
+      default: ;
+    endcase
+  endtask
 
   task automatic traffic();
     logic [31:0] data;
@@ -636,7 +658,6 @@
     bit aborted;
     int kind;
     int start_half;
-    bit datapath_resource;
     logic [15:0] address;
     while (traffic_on) begin
       kind = random_below(5);
@@ -647,23 +668,21 @@
         3: address = tapset_address(random_below(4), random_below(256), random_below(2));
         default: address = state_address(random_below(8), random_below(64), random_below(2));
       endcase
-      datapath_resource = kind != 0;
       start_half = half_count;
-      axi_read(address, data, response, aborted);
-      traffic_count++;
-      if (!aborted && port_release_half < start_half - 4) begin
-        if (!datapath_resource) begin
-          if (response !== OKAY || data !== ID_VALUE) error($sformatf("ID read in traffic: %0d 0x%08h", response, data));
-        end else if (!rst_n && datapath_reset_half < start_half - 2) begin
-          if (response !== SLVERR) error($sformatf("read of 0x%04h while rst_n is asserted: response %0d", address, response));
-        end else if (rst_n && datapath_release_half < start_half - 8 && datapath_reset_half < start_half - 8) begin
-          if (response !== OKAY) error($sformatf("read of 0x%04h in traffic: response %0d", address, response));
+      if (kind == 0) begin
+        axi_read(address, data, response, aborted);
+        if (!aborted && port_release_half < start_half - 4 && (response !== OKAY || data !== ID_VALUE)) begin
+          error($sformatf("ID read in traffic: %0d 0x%08h", response, data));
         end
+      end else begin
+        datapath_read(address, data, response, aborted);
       end
+      traffic_count++;
       wait_half_cycles(random_below(6));
     end
   endtask
 
+  // The first access is driven in the first cycle after the release.
   task automatic first_access(bit datapath, bit port);
     logic [31:0] data;
     logic [1:0] response;
@@ -673,10 +692,10 @@
       if (response !== OKAY || data !== ID_VALUE) begin
         error($sformatf("first read after s_axi_aresetn: response %0d data 0x%08h", response, data));
       end
-      register_write(LANE_RUN_ADDRESS, 32'h0000_00FF);
+      read_expect(LANE_RUN_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "LANE_RUN after s_axi_aresetn");
     end else begin
-      axi_read(lane_tone_address(random_below(8)), data, response, aborted);
-      if (response !== OKAY && response !== SLVERR) error($sformatf("first read after rst_n: response %0d", response));
+      datapath_read(lane_tone_address(random_below(8)), data, response, aborted);
+      datapath_read(LANE_STATUS_ADDRESS, data, response, aborted);
     end
   endtask
 
@@ -687,23 +706,132 @@
     bit aborted;
     wait_half_cycles(3);
     if (read_busy) return;
-    axi_read(LANE_STATUS_ADDRESS, data, response, aborted);
-    if (datapath_reset && response !== SLVERR) begin
-      error($sformatf("LANE_STATUS read while rst_n is asserted: response %0d", response));
-    end
+    datapath_read(lane_interp_address(random_below(8)), data, response, aborted);
+    datapath_read(LANE_STATUS_ADDRESS, data, response, aborted);
     axi_read(BLOCK_PERIOD_ADDRESS, data, response, aborted);
-    if (response !== OKAY || data !== 32'd200) begin
+    if (response !== OKAY || data !== configuration_value(BLOCK_PERIOD_ADDRESS)) begin
       error($sformatf("BLOCK_PERIOD read while rst_n is asserted: response %0d data 0x%08h", response, data));
     end
+  endtask
+
+  // A tap-set entry after a reset hit its write: an answered write holds
+  // the new word, a write refused from the start holds the old one, and no
+  // write may leave a mix of the two.
+  int handover_served = 0;
+  int handover_refused = 0;
+  int handover_dropped = 0;
+
+  task automatic check_entry(int lookup, int entry, logic [63:0] old_word, logic [63:0] new_word,
+                             bit aborted, logic [1:0] response, int answer, string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] low_response;
+    logic [1:0] high_response;
+    bit low_aborted;
+    bit high_aborted;
+    datapath_read(tapset_address(lookup, entry, 0), low, low_response, low_aborted);
+    datapath_read(tapset_address(lookup, entry, 1), high, high_response, high_aborted);
+    if (low_aborted || high_aborted || low_response !== OKAY || high_response !== OKAY) begin
+      error($sformatf("%s: tap-set entry %0d of lookup %0d could not be read back", what, entry, lookup));
+      tap_known[lookup][entry] = 1'b0;
+      return;
+    end
+    if (!aborted && response === OKAY && {high, low} !== new_word) begin
+      error($sformatf("%s: write answered OKAY but entry %0d holds 0x%08h_%08h, written 0x%016h",
+                      what, entry, high, low, new_word));
+    end else if (!aborted && response === SLVERR && answer == 1 && {high, low} !== old_word) begin
+      error($sformatf("%s: refused write changed entry %0d to 0x%08h_%08h from 0x%016h",
+                      what, entry, high, low, old_word));
+    end else if ({high, low} !== old_word && {high, low} !== new_word) begin
+      error($sformatf("%s: entry %0d holds 0x%08h_%08h, neither 0x%016h nor 0x%016h",
+                      what, entry, high, low, old_word, new_word));
+    end
+    if (aborted) handover_dropped++;
+    else if (response === OKAY) handover_served++;
+    else handover_refused++;
+    tap_table[lookup][entry] = {high, low};
+    tap_known[lookup][entry] = 1'b1;
+    tap_written_half[lookup][entry] = half_count;
+  endtask
+
+  // One reset asserted in a chosen clk_core cycle of a tap-set write, the
+  // transfer that hands a register access over to the datapath. Cycle 0 is
+  // the one in which the bench raises the second half's address.
+  task automatic handover_case(bit datapath, bit port, int cycle, output int length);
+    int lookup;
+    int entry;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [1:0] response;
+    bit aborted;
+    int answer;
+    string what;
+    lookup = random_below(4);
+    entry = random_below(256);
+    what = $sformatf("reset (rst_n %0d, s_axi_aresetn %0d) in cycle %0d of a tap-set write", datapath, port, cycle);
+    if (!tap_known[lookup][entry]) tapset_write(lookup, entry, random_word());
+    old_word = tap_table[lookup][entry];
+    new_word = random_word();
+    write_expect(tapset_address(lookup, entry, 0), new_word[31:0], 4'hF, OKAY);
+    tap_held = new_word[31:0];
+    length = 0;
+    fork
+      datapath_write(tapset_address(lookup, entry, 1), new_word[63:32], response, aborted, answer);
+      begin
+        wait (s_axi_awvalid === 1'b1);
+        if (cycle < 0) begin
+          while (s_axi_awvalid === 1'b1 || write_busy) begin
+            @(posedge clk_core);
+            length++;
+          end
+        end else begin
+          repeat (cycle) @(posedge clk_core);
+          reset_assert(datapath, port);
+          reset_release(datapath, port, RESET_CYCLES);
+        end
+      end
+    join
+    if (cycle < 0) begin
+      check_entry(lookup, entry, old_word, new_word, aborted, response, answer, "tap-set write");
+      return;
+    end
+    first_access(datapath, port);
+    check_entry(lookup, entry, old_word, new_word, aborted, response, answer, what);
+  endtask
+
+  // One reset asserted in the clk_core cycle of a chosen divider_phase. A
+  // datapath reset alone also meets a tap-set write, which must be refused.
+  task automatic phase_case(bit datapath, bit port, logic [1:0] phase);
+    int lookup;
+    int entry;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [1:0] response;
+    bit aborted;
+    int answer;
+    string what;
+    lookup = random_below(4);
+    entry = random_below(256);
+    what = $sformatf("reset (rst_n %0d, s_axi_aresetn %0d) in divider_phase %0d", datapath, port, phase);
+    if (!tap_known[lookup][entry]) tapset_write(lookup, entry, random_word());
+    old_word = tap_table[lookup][entry];
+    new_word = {random_word() >> 32, tap_held};
+    reset_assert_in_phase(datapath, port, phase);
+    fork
+      reset_release(datapath, port, RESET_CYCLES);
+      if (datapath && !port) datapath_write(tapset_address(lookup, entry, 1), new_word[63:32], response, aborted, answer);
+      if (datapath && !port) check_during_reset();
+    join
+    first_access(datapath, port);
+    if (datapath && !port) check_entry(lookup, entry, old_word, new_word, aborted, response, answer, what);
   endtask
 
   task automatic test_resets();
     int order [5];
     bit datapath;
     bit port;
-    logic [1:0] response;
-    logic [31:0] data;
-    bit aborted;
+    int length;
+    int ignored;
 
     start_run("skew", 1'b1);
     run_lanes(8'hFF);
@@ -713,6 +841,7 @@
       traffic();
     join_none
 
+    // resets in mid-traffic, in a random order
     order = '{0, 1, 2, 0, 1};
     for (int index = 4; index > 0; index--) begin
       int other;
@@ -735,6 +864,7 @@
         if (datapath && !port) check_during_reset();
       join
       first_access(datapath, port);
+      if (port) register_write(LANE_RUN_ADDRESS, 32'h0000_00FF);
       traffic_on = 1'b1;
       fork
         traffic();
@@ -744,7 +874,33 @@
     end
     traffic_on = 1'b0;
     wait_half_cycles(20);
-    note($sformatf("%0d reads in traffic, %0d breaks of divider_phase", traffic_count, phase_breaks));
+
+    // each reset in each clk_core cycle of a clk_quarter period, lanes stopped
+    register_write(LANE_RUN_ADDRESS, 32'h0);
+    wait_idle(8'hFF);
+    wait_prewrites();
+    prewrite_on = 1'b0;
+    wait_half_cycles(8);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        phase_case(kind != 1, kind != 0, 2'(phase));
+        wait_half_cycles(4 + random_below(4));
+      end
+    end
+
+    // each reset in each clk_core cycle of a tap-set write
+    handover_case(1'b0, 1'b0, -1, length);
+    note($sformatf("a tap-set second half takes %0d clk_core cycles from its address", length));
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int cycle = 0; cycle <= length; cycle++) begin
+        handover_case(kind != 1, kind != 0, cycle, ignored);
+        wait_half_cycles(4 + random_below(4));
+      end
+    end
+    note($sformatf("%0d reads in traffic, %0d loads and %0d breaks of divider_phase", traffic_count,
+                   phase_loads, phase_breaks));
+    note($sformatf("writes hit by a reset: %0d served, %0d refused, %0d dropped with the port",
+                   handover_served, handover_refused, handover_dropped));
   endtask
 
   // TAP SETS

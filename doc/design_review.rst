@@ -56,7 +56,8 @@ First round
      - high
      - No register on the root net; the counter and every gate enable are
        launched from balanced registers.
-     - clock-arrival script on the routed databases (not built yet)
+     - ``make clock-report`` on the routed levels, cross-clock pairs at
+       most 18 ps against 120 ps (R09)
    * - DR-6
      - The post-pass was counted at two bins a cycle, but the accumulator SRAM
        takes one read-modify-write a cycle.
@@ -85,7 +86,8 @@ First round
        about 29,000 hold buffers.
      - not a fault
      - Port budgets count from the mean clock arrival at the registers.
-     - flat-timing script, input hold at the fast corner (not built yet)
+     - ``make flat-timing``, hold at the fast corner +10.8 ps in ``func``
+       and ``shift`` with 1,320 hold buffers on the sample nets (R09)
 
 Second round
 ============
@@ -113,9 +115,11 @@ Second round
        divided clocks at the ``clk_core`` rate, and domains can leave reset on
        such an edge.
      - high
-     - The counter is loaded for one cycle at the start of a joint reset and
-       then counts, so every divided edge keeps its period during reset.
-     - ``test=resets``, ``divider_phase`` counting through joint resets
+     - The counter counts through the reset and is loaded with 0 once, as the
+       joint reset ends, so no divided period is ever shortened (changed in
+       R11 from a load of 3 at the start, which could shorten one).
+     - ``test=resets``, the load asserted at its cycle and every
+       ``clk_half`` and ``clk_quarter`` interval asserted at least its period
    * - R2-3
      - A lane whose tone has dropped out still contributes its last phase, and
        pulls the three healthy lanes towards it when the carrier's timing
@@ -154,14 +158,14 @@ simulation. None changes a specified output, and each stays listed.
 - ``state_idle`` ignoring ``interp_valid`` needs ``interp_valid`` at an edge
   that the lane passes with ``cfg_run`` low, which a run bit written over
   the register port cannot produce.
-- The phase counter is loaded at the start of a joint reset, which a
-  register sees as ``joint_reset`` rising past ``joint_reset_seen``. When both
-  registers power up at one, the first joint reset never loads it, and the
-  divided clocks keep the counter's power-up phase. Every gate still opens in
-  phase and every reset keeps its length, but the alignment of the divided
-  edges to reset release then varies by up to three ``clk_core`` periods.
-  The ``limits`` run depends on that alignment and fails from two of the
-  four netlist starts. An edge detector that cannot start in the "seen"
-  state (for example one cleared by the asynchronous reset assertion) would
-  remove the dependence. It is not done yet, because the RTL is frozen and
-  the change needs a new run of both levels.
+- The phase counter was loaded at the start of a joint reset, which a
+  register saw as ``joint_reset`` rising past ``joint_reset_seen``. When both
+  registers powered up at one, the first joint reset never loaded it, and the
+  ``limits`` run failed from two of the four netlist starts. The load at the
+  start also shortened a divided period whenever the counter was not at 2,
+  which the bench hid behind a window around each joint reset. Fixed after
+  RTL freeze, with the failing run as the reason (R11): the counter now runs
+  through the reset and is loaded with 0 as the joint reset ends, which no
+  start state can miss and which never shortens a period. The bench runs
+  ``limits`` on RTL from a random start and from all ones, and asserts the
+  load and every divided interval.

@@ -117,11 +117,23 @@ and so on as in the table.
    * - 3
      - ``clk_half`` and ``clk_quarter``
 
-The counter is loaded with 3 in the first ``clk_core`` cycle in which both
-``rst_n`` and ``s_axi_aresetn`` are seen asserted, and counts in every other
-cycle. A reset therefore never changes the period of a divided clock, and the
-register port keeps its clock through a datapath reset. Before that first
-joint reset the counter is unknown.
+The counter counts through every reset. It is loaded with 0 once, in the
+first ``clk_core`` cycle after a joint reset ends, that is, after a cycle in
+which both ``rst_n`` and ``s_axi_aresetn`` were seen asserted and the next in
+which they are not. A load either repeats 0 or skips ahead to it, so the next
+divided edge comes up to three ``clk_core`` periods late and no divided
+period is ever shortened. ``divider_phase`` still tells the next edge by the
+table above. Neither reset alone touches the counter, so the register port
+keeps its clock through a datapath reset. When both resets are released
+together, the load takes effect at the fourth ``clk_core`` edge after the
+release: two synchronizer stages, the register that sees the joint reset, and
+the counter. Until the first such load the counter's phase relative to the
+resets is unknown.
+
+The load is taken at the end of the joint reset rather than at its start,
+because every register may start at any value. At power-up the start of a
+reset that is already asserted cannot be told from one that has run for some
+time, but its end always can.
 
 There are nine gate sites: one above each lane, holding that lane's three gates,
 and one for the top's own logic. A lane's gates are open while the lane runs,
@@ -157,7 +169,8 @@ synchronously.
      - the datapath state, the phase counter, SRAM contents
    * - both
      - 32 ``clk_core`` cycles
-     - all of the above, and the phase counter is loaded once
+     - all of the above, and the phase counter is loaded once as the joint
+       reset ends
      -
 
 The 32 cycles cover the assertion reaching every domain through its

@@ -229,6 +229,10 @@ module four_state_tb;
     #0.1;
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
+
+    // The phase counter, and so divider_phase, is unknown until its load at
+    // the fourth clk_core edge after a joint reset is released.
+    repeat (4) @(posedge clk_core);
     @(negedge clk_core);
     checking = 1'b1;
 

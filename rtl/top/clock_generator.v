@@ -100,11 +100,12 @@ reset_synchronizer u_sync_axi_core (
 );
 
 // PHASE COUNTER
-// The joint reset is taken through one more register because both
-// synchronizer outputs fall asynchronously. The counter is loaded once, on
-// the rising edge of that register, and never held.
-wire       phase_load = joint_reset & ~joint_reset_seen;
-wire [1:0] next_phase = phase_load ? 2'd3 : phase + 2'd1;
+// The counter is loaded with 0 in the first cycle after a joint reset ends.
+// Its start cannot be told from a reset already under way at power-up, since
+// both registers below start at any value, but its end always can. Loading 0
+// never shortens a divided period, so the counter runs free through the reset.
+wire       phase_load = joint_reset_seen & ~joint_reset;
+wire [1:0] next_phase = phase_load ? 2'd0 : phase + 2'd1;
 wire       quarter_boundary = (phase == 2'd3);
 
 always @(posedge top_clk_core) begin
@@ -143,8 +144,8 @@ assign lane_stopped = ~lane_pending;
 // CHECK OF THE GATE WINDOW
 // The constraints give the clk_quarter readers of lane_pending four clk_core
 // periods, which holds only while it loads at clk_quarter edges alone.
-// The check starts once a reset has been seen, because before that every
-// register holds its random start state.
+// The check starts after the first clk_quarter edge, because until then
+// lane_pending holds its start state.
 reg [7:0] pending_before;
 reg       boundary_before;
 reg       window_check_armed = 1'b0;
@@ -152,7 +153,7 @@ reg       window_check_armed = 1'b0;
 always @(posedge top_clk_core) begin
     pending_before <= lane_pending;
     boundary_before <= quarter_boundary;
-    if (!rst_core_n) begin
+    if (boundary_before) begin
         window_check_armed <= 1'b1;
     end
     if (window_check_armed && rst_core_n && !boundary_before) begin

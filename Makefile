@@ -108,8 +108,8 @@ floorplan-top: $(TOP)/floorplan.odb
 # $(call back_end,LEVEL,FINISH_INPUTS)
 define back_end
 $(eval $(call layout_stage,$(1),cts,build/$(1)/place.odb flow/common/cts_pre.tcl flow/common/cts_post.tcl \
-  flow/common/cts_balance.tcl $(wildcard flow/$(1)/cts_*.tcl),do-cts,4_cts))
-$(eval $(call layout_stage,$(1),route,build/$(1)/cts.odb,do-route,5_route))
+  flow/common/cts_balance.tcl flow/common/modes.tcl $(wildcard flow/$(1)/cts_*.tcl),do-cts,4_cts))
+$(eval $(call layout_stage,$(1),route,build/$(1)/cts.odb flow/common/global_route_pre.tcl flow/common/modes.tcl,do-route,5_route))
 $(eval $(call layout_stage,$(1),final,build/$(1)/route.odb $(2),do-finish do-gds,6_final,,\
   cd build/$(1)/orfs/results/asap7/$(1)/base && cp 6_final.gds $(CURDIR)/build/$(1)/final.gds \
   && cp 6_final.def $(CURDIR)/build/$(1)/final.def && cp 6_final.v $(CURDIR)/build/$(1)/final.v))
@@ -120,8 +120,8 @@ $(LANE)/final.gds $(LANE)/final.def: $(LANE)/final.odb ;
 # The top's flow ends at its finish stage, and the ECO stage below makes the
 # final database from it.
 $(eval $(call layout_stage,skew_tracker,cts,$(TOP)/place.odb flow/common/cts_pre.tcl flow/common/cts_post.tcl \
-  flow/common/cts_balance.tcl $(wildcard flow/skew_tracker/cts_*.tcl),do-cts,4_cts))
-$(eval $(call layout_stage,skew_tracker,route,$(TOP)/cts.odb,do-route,5_route))
+  flow/common/cts_balance.tcl flow/common/modes.tcl $(wildcard flow/skew_tracker/cts_*.tcl),do-cts,4_cts))
+$(eval $(call layout_stage,skew_tracker,route,$(TOP)/cts.odb flow/common/global_route_pre.tcl flow/common/modes.tcl,do-route,5_route))
 $(eval $(call layout_stage,skew_tracker,finish,$(TOP)/route.odb,do-finish,6_final))
 
 cts-lane: $(LANE)/cts.odb

@@ -25,9 +25,10 @@ if {$mode eq "func"} {
     # In shift the top holds every root gate open on scan_clk.
     set_case_analysis 1 [get_ports test_mode]
 
-    # Shift mode times only the chains, with every scan multiplexer on its
-    # scan input.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free in shift and timed as an input against scan_clk,
+    # so this mode covers the chains, the enable's rise and fall at every scan
+    # flop, and the capture cycle on scan_clk. With a constant enable no mode
+    # would see its tree, and repair would leave the tree's slew to chance.
 }
 
 # CLOCKS
@@ -118,7 +119,8 @@ if {$mode eq "func"} {
     # In shift every port meets a register of the top on scan_clk, with the
     # same split: 5000 / 2 = 2500 in and 2500 - 150 = 2350 out.
     set scan_outside [at_mean_arrival scan_clk]
-    set shift_inputs [concat $sample_ports $core_inputs $half_inputs $quarter_inputs]
+    set shift_inputs [concat $sample_ports $core_inputs $half_inputs $quarter_inputs \
+        [get_ports scan_en]]
     set shift_outputs [concat $core_outputs $half_outputs $quarter_outputs]
     set_input_delay {*}$scan_outside -max 2500 $shift_inputs
     set_input_delay {*}$scan_outside -min 0 $shift_inputs

@@ -21,7 +21,7 @@ if {$mode eq "func"} {
 
     # scan_en is held low outside scan shift, so functional paths never pass
     # the scan multiplexers. Its transitions are timed in shift against
-    # scan_clk, and timing it at 1.48 GHz would only buy a fast enable tree.
+    # scan_clk, since timing it at 1.48 GHz would only buy a fast enable tree.
     set_case_analysis 0 [get_ports scan_en]
 
     # scan_clk is stopped in functional operation, and the test multiplexer
@@ -32,9 +32,10 @@ if {$mode eq "func"} {
     # root gate open, so all registers run on scan_clk.
     set_case_analysis 1 [get_ports test_mode]
 
-    # Shift mode times only the chains, with every scan multiplexer on its
-    # scan input.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free in shift and timed as an input against scan_clk,
+    # so this mode covers the chains, the enable's rise and fall at every scan
+    # flop, and the capture cycle on scan_clk. With a constant enable no mode
+    # would see its tree, and repair would leave the tree's slew to chance.
 
     # The test multiplexer deselects clk_core in shift. Holding it low keeps
     # the port out of the timing graph while the tester drives scan_clk.
@@ -166,7 +167,7 @@ if {$mode eq "func"} {
     # In shift the tester drives and strobes every pin against scan_clk, with
     # half the period on each side less the capture side's uncertainty.
     set scan_outside [at_mean_arrival scan_clk]
-    set shift_inputs [concat $sample_ports $axi_inputs $scan_inputs]
+    set shift_inputs [concat $sample_ports $axi_inputs $scan_inputs [get_ports scan_en]]
     set shift_outputs [concat $tapset_ports $axi_outputs $scan_outputs \
         [get_ports divider_phase]]
     set_input_delay {*}$scan_outside -max 2500 $shift_inputs

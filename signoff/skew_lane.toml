@@ -65,7 +65,7 @@ output_ns = [0.0, 1.2704]
 # split of its 5 ns period.
 
 [[timing.port]]
-name = ["sample_*", "rst_*", "cfg_*", "error_*", "state_load", "state_load_value", "scan_in"]
+name = ["sample_*", "rst_*", "cfg_*", "error_*", "state_load", "state_load_value", "scan_in", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 

@@ -46,7 +46,7 @@ modes = ["func"]
 output_ns = [0.0, 0.100]
 
 [[timing.port]]
-name = ["sample_*", "s_axi_*", "scan_in"]
+name = ["sample_*", "s_axi_*", "scan_in", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 

@@ -99,10 +99,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # SCAN ENABLE BRANCHES
-# The repair leaves nets under case analysis alone, and scan_en is held in
-# both modes, so a weak buffer of its tree can keep 30 or more loads. One
-# BUFx2 with 37 read 364 ps at sign-off against the 320 ps limit. Every buffer
-# of the tree with many loads is made a BUFx4f of its own flavour.
+# The flow builds the scan_en tree in shift on estimated wires, and the
+# repair below reads the functional mode alone, where scan_en is held. A weak
+# buffer of the tree with 30 or more loads read 364 ps at sign-off against the
+# 320 ps limit before shift timed the tree, so every buffer of the tree with
+# more than 16 loads is still made a BUFx4f of its own flavour.
 set scan_branches 0
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending]} {

@@ -96,7 +96,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP)/synth.v $(SDC_skew_tracker) $(LANE_LEF) $(LANE_LI
 $(eval $(call layout_stage,skew_tracker,floorplan,$(TOP_FLOORPLAN_INPUTS),do-1_synth do-floorplan,2_floorplan,\
   $(call import_netlist,$(TOP_RESULTS),$(TOP)/synth.v,$(SDC_skew_tracker))))
 TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(LANE)/scan_chains.txt flow/common/scan_stitch.tcl flow/common/pins.tcl flow/skew_tracker/pins.tcl \
-  flow/skew_tracker/global_place_post.tcl flow/skew_tracker/port_buffers.tcl
+  flow/skew_tracker/global_place_post.tcl flow/skew_tracker/port_buffers.tcl flow/skew_tracker/clock_generator.tcl
 $(eval $(call layout_stage,skew_tracker,place,$(TOP_PLACE_INPUTS),do-place,3_place))
 
 $(LANE)/scan_chains.txt: $(LANE)/place.odb

@@ -56,6 +56,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/skew_tracker/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/skew_tracker/clock_generator.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/skew_tracker/global_place_post.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/skew_tracker/pins.tcl

@@ -150,23 +150,4 @@ if {$placed_gates != 24} {
   utl::error FLW 205 "placed $placed_gates lane clock gates, expected 24"
 }
 
-# CLOCK GENERATOR
-# The rest of the generator (test multiplexer, phase counter, the top's own
-# gates and the reset synchronizers) is held to a region in the band over the
-# boundary of lanes 3 and 4, under the clock pins.
-set centre [boundary_centre 3 $lane_width $channel]
-set region [odb::dbRegion_create $block clock_generator]
-set die [$block getDieArea]
-odb::dbBox_create $region [to_dbu [expr {$centre - 12}]] [to_dbu $band_y] \
-  [to_dbu [expr {$centre + 12}]] [expr {[$die yMax] - [to_dbu $::env(CORE_INSET)]}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region clock_generator]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match "u_clkgen.*" [$inst getName]] && ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
-    $group addInst $inst
-    incr members
-  }
-}
-
-utl::info FLW 206 "placed $lane_count lanes, 14 SRAMs and $placed_gates lane clock gates; $members generator cells held over lanes 3 and 4; $removed rows removed beside the lanes"
+utl::info FLW 206 "placed $lane_count lanes, 14 SRAMs and $placed_gates lane clock gates; $removed rows removed beside the lanes"

@@ -151,6 +151,8 @@ $(TOP)/final.odb: $(TOP)/stamps/final
 	  && cp 6_final.gds $(CURDIR)/$(TOP)/final.gds && cp 6_final.v $(CURDIR)/$(TOP)/final.v \
 	  && cp 6_final.spef $(CURDIR)/$(TOP)/final.spef && cp 6_final.odb $(CURDIR)/$@
 
+$(TOP)/final.def $(TOP)/final.gds $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb ;
+
 .PHONY: finish-top
 finish-top: $(TOP)/finish.odb
 
@@ -217,7 +219,7 @@ ci-flow: place-lane views place-top final-top pictures
 
 # Whole sign-off of both levels and our own checks, outside CI. The lane
 # runs first, since the top's run needs its verdict.
-signoff: all clock-report flat-timing placement-legal idle-power loop-latency checks-function
+signoff: all clock-report flat-timing placement-legal idle-power loop-latency feed-points checks-function
 	signoff run signoff/skew_lane.toml -j 4 --out build/signoff/skew_lane; lane=$$?; \
 	signoff run signoff/skew_tracker.toml -j 4 --out build/signoff/skew_tracker; top=$$?; \
 	exit $$((lane | top))

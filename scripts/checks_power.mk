@@ -112,3 +112,17 @@ loop-latency:
 # A limit below the measured latency must fail.
 	if scripts/loop_latency.py $(foreach test,$(LATENCY_TESTS),$(LATENCY_WORK)/$(test).log) --limit 3; then \
 	  echo "loop-latency: a limit of 3 cycles passed"; exit 1; fi
+
+# FEED POINTS
+# Every feed point of the top's IR run must sit on an M9 strap of its own net
+# inside the die. A copy with one point moved off the die must fail.
+.PHONY: feed-points
+FEED_POINTS_WORK ?= build/checks/feed_points
+
+feed-points: build/skew_tracker/final.def
+	scripts/check_feed_points.py signoff/skew_tracker.toml $<
+	mkdir -p $(FEED_POINTS_WORK)
+	sed -E '0,/\["M9", 456.08, 200.0\]/s//["M9", 481.08, 200.0]/' signoff/skew_tracker.toml \
+	  > $(FEED_POINTS_WORK)/bad_input.toml
+	if scripts/check_feed_points.py $(FEED_POINTS_WORK)/bad_input.toml $<; then \
+	  echo "feed-points: a point off the die passed"; exit 1; fi

@@ -81,6 +81,7 @@ step clock-report make --no-print-directory clock-report
 step flat-timing make --no-print-directory flat-timing
 step placement-legal make --no-print-directory placement-legal
 step loop-latency make --no-print-directory loop-latency
+step feed-points make --no-print-directory feed-points
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -96,7 +96,8 @@ reason = "the tester holds both resets high through shift, and the synchronizer 
 # POWER
 
 # Bump sites on M9 at a 50 um pitch, one on every second strap of each net:
-# VDD on the straps at x = 8.68 + 50i, VSS at x = 31.08 + 50i, rows at
+# VDD on the straps at x = 8.68 + 50i, VSS at x = 31.08 + 50i and on the last
+# strap at 456.08, inside the 470.3 um die, rows at
 # y = 15 + 50j and a last row at 200, since the straps end at 206.9 um.
 [power]
 workload = "test=workload"
@@ -124,7 +125,7 @@ sources.VSS = [
     ["M9", 331.08, 15.0], ["M9", 331.08, 65.0], ["M9", 331.08, 115.0], ["M9", 331.08, 165.0], ["M9", 331.08, 200.0],
     ["M9", 381.08, 15.0], ["M9", 381.08, 65.0], ["M9", 381.08, 115.0], ["M9", 381.08, 165.0], ["M9", 381.08, 200.0],
     ["M9", 431.08, 15.0], ["M9", 431.08, 65.0], ["M9", 431.08, 115.0], ["M9", 431.08, 165.0], ["M9", 431.08, 200.0],
-    ["M9", 481.08, 15.0], ["M9", 481.08, 65.0], ["M9", 481.08, 115.0], ["M9", 481.08, 165.0], ["M9", 481.08, 200.0],
+    ["M9", 456.08, 15.0], ["M9", 456.08, 65.0], ["M9", 456.08, 115.0], ["M9", 456.08, 165.0], ["M9", 456.08, 200.0],
 ]
 
 [[allow]]

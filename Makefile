@@ -193,6 +193,7 @@ $(LANE_LEF): $(LANE_VIEW_DB) flow/common/write_views.tcl
 	  LAYOUT_IN=$(CURDIR)/$(LANE_VIEW_DB) VIEW_CORNER=lef LAYOUT_OUT=$(CURDIR)/$@
 
 include flow/common/equivalence.mk
+include flow/common/handoff.mk
 
 views: $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_fast) $(LANE_LIB_typical)
 

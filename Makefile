@@ -218,12 +218,38 @@ readme-picture: $(TOP)/final.odb flow/common/picture.tcl flow/common/picture_dra
 # CI
 ci-flow: place-lane views place-top final-top pictures
 
-# Whole sign-off of both levels and our own checks, outside CI. The lane
-# runs first, since the top's run needs its verdict.
-signoff: all clock-report flat-timing placement-legal idle-power loop-latency feed-points checks-function
-	signoff run signoff/skew_lane.toml -j 4 --out build/signoff/skew_lane; lane=$$?; \
-	signoff run signoff/skew_tracker.toml -j 4 --out build/signoff/skew_tracker; top=$$?; \
-	exit $$((lane | top))
+# Whole sign-off of both levels and our own checks, outside CI. Each step
+# leaves its log and exit status in build/signoff, so every step runs even
+# after another fails, and the last step reports them all. The lane runs
+# before the top, whose run needs its verdict, and the top waits for the
+# gate-level power and latency runs, since together they would not fit in
+# memory. SIGNOFF_FLAGS passes --record or --release to both levels' runs.
+# make -j3 signoff runs the independent steps side by side.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := handoff pin-table clock-report flat-timing placement-legal feed-points checks-function
+GATE_RUNS := idle-power loop-latency
+
+# $(call logged,NAME,COMMAND)
+logged = mkdir -p $(SIGNOFF_OUT) && { $(2); } > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_OUT)/$(1).status; echo "$(1): exit $$(cat $(SIGNOFF_OUT)/$(1).status)"
+
+.PHONY: own-checks gate-runs signoff-lane signoff-top
+own-checks: all
+	@$(foreach check,$(OWN_CHECKS),$(call logged,$(check),$(MAKE) --no-print-directory $(check));)
+gate-runs: all
+	@$(foreach check,$(GATE_RUNS),$(call logged,$(check),$(MAKE) --no-print-directory $(check));)
+signoff-lane: all
+	@$(call logged,skew_lane,signoff run signoff/skew_lane.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/skew_lane)
+signoff-top: signoff-lane gate-runs
+	@$(call logged,skew_tracker,signoff run signoff/skew_tracker.toml -j 4 $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/skew_tracker)
+signoff: own-checks signoff-top
+	@$(call logged,handoff-check,$(MAKE) --no-print-directory handoff-check)
+	@grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/skew_lane.log $(SIGNOFF_OUT)/skew_tracker.log
+	@failed=0; for step in $(OWN_CHECKS) $(GATE_RUNS) skew_lane skew_tracker handoff-check; do \
+	  status=$$(cat $(SIGNOFF_OUT)/$$step.status 2>/dev/null || echo missing); \
+	  echo "$$step: $$status"; [ "$$status" = 0 ] || failed=1; done; exit $$failed
 
 # Every CI step in order, past failures, ending with a count of steps.
 ci:

@@ -122,7 +122,7 @@ FEED_POINTS_WORK ?= build/checks/feed_points
 feed-points: build/skew_tracker/final.def
 	scripts/check_feed_points.py signoff/skew_tracker.toml $<
 	mkdir -p $(FEED_POINTS_WORK)
-	sed -E '0,/\["M9", 456.08, 200.0\]/s//["M9", 481.08, 200.0]/' signoff/skew_tracker.toml \
+	sed -E '0,/\["M9", 446.08, 212.5\]/s//["M9", 482.08, 212.5]/' signoff/skew_tracker.toml \
 	  > $(FEED_POINTS_WORK)/bad_input.toml
 	if scripts/check_feed_points.py $(FEED_POINTS_WORK)/bad_input.toml $<; then \
 	  echo "feed-points: a point off the die passed"; exit 1; fi

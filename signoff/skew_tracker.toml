@@ -95,37 +95,56 @@ reason = "the tester holds both resets high through shift, and the synchronizer 
 
 # POWER
 
-# Bump sites on M9 at a 50 um pitch, one on every second strap of each net:
-# VDD on the straps at x = 8.68 + 50i, VSS at x = 31.08 + 50i and on the last
-# strap at 456.08, inside the 470.3 um die, rows at
-# y = 15 + 50j and a last row at 200, since the straps end at 206.9 um.
+# Bump sites on M9 on every fourth strap of each net, 24 um apart, VDD at
+# x = 5.08 + 24i and VSS at x = 14.08 + 24i, in rows at y = 12.5 + 25j. The M9
+# straps are 2 um wide at a 6 um pitch (VSS at 2.08 + 6k, VDD at 5.08 + 6k);
+# make feed-points checks every point against the routed grid.
 [power]
 workload = "test=workload"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 sources.VDD = [
-    ["M9", 8.68, 15.0], ["M9", 8.68, 65.0], ["M9", 8.68, 115.0], ["M9", 8.68, 165.0], ["M9", 8.68, 200.0],
-    ["M9", 58.68, 15.0], ["M9", 58.68, 65.0], ["M9", 58.68, 115.0], ["M9", 58.68, 165.0], ["M9", 58.68, 200.0],
-    ["M9", 108.68, 15.0], ["M9", 108.68, 65.0], ["M9", 108.68, 115.0], ["M9", 108.68, 165.0], ["M9", 108.68, 200.0],
-    ["M9", 158.68, 15.0], ["M9", 158.68, 65.0], ["M9", 158.68, 115.0], ["M9", 158.68, 165.0], ["M9", 158.68, 200.0],
-    ["M9", 208.68, 15.0], ["M9", 208.68, 65.0], ["M9", 208.68, 115.0], ["M9", 208.68, 165.0], ["M9", 208.68, 200.0],
-    ["M9", 258.68, 15.0], ["M9", 258.68, 65.0], ["M9", 258.68, 115.0], ["M9", 258.68, 165.0], ["M9", 258.68, 200.0],
-    ["M9", 308.68, 15.0], ["M9", 308.68, 65.0], ["M9", 308.68, 115.0], ["M9", 308.68, 165.0], ["M9", 308.68, 200.0],
-    ["M9", 358.68, 15.0], ["M9", 358.68, 65.0], ["M9", 358.68, 115.0], ["M9", 358.68, 165.0], ["M9", 358.68, 200.0],
-    ["M9", 408.68, 15.0], ["M9", 408.68, 65.0], ["M9", 408.68, 115.0], ["M9", 408.68, 165.0], ["M9", 408.68, 200.0],
-    ["M9", 458.68, 15.0], ["M9", 458.68, 65.0], ["M9", 458.68, 115.0], ["M9", 458.68, 165.0], ["M9", 458.68, 200.0],
+    ["M9", 5.08, 12.5], ["M9", 5.08, 37.5], ["M9", 5.08, 62.5], ["M9", 5.08, 87.5], ["M9", 5.08, 112.5], ["M9", 5.08, 137.5], ["M9", 5.08, 162.5], ["M9", 5.08, 187.5], ["M9", 5.08, 212.5],
+    ["M9", 29.08, 12.5], ["M9", 29.08, 37.5], ["M9", 29.08, 62.5], ["M9", 29.08, 87.5], ["M9", 29.08, 112.5], ["M9", 29.08, 137.5], ["M9", 29.08, 162.5], ["M9", 29.08, 187.5], ["M9", 29.08, 212.5],
+    ["M9", 53.08, 12.5], ["M9", 53.08, 37.5], ["M9", 53.08, 62.5], ["M9", 53.08, 87.5], ["M9", 53.08, 112.5], ["M9", 53.08, 137.5], ["M9", 53.08, 162.5], ["M9", 53.08, 187.5], ["M9", 53.08, 212.5],
+    ["M9", 77.08, 12.5], ["M9", 77.08, 37.5], ["M9", 77.08, 62.5], ["M9", 77.08, 87.5], ["M9", 77.08, 112.5], ["M9", 77.08, 137.5], ["M9", 77.08, 162.5], ["M9", 77.08, 187.5], ["M9", 77.08, 212.5],
+    ["M9", 101.08, 12.5], ["M9", 101.08, 37.5], ["M9", 101.08, 62.5], ["M9", 101.08, 87.5], ["M9", 101.08, 112.5], ["M9", 101.08, 137.5], ["M9", 101.08, 162.5], ["M9", 101.08, 187.5], ["M9", 101.08, 212.5],
+    ["M9", 125.08, 12.5], ["M9", 125.08, 37.5], ["M9", 125.08, 62.5], ["M9", 125.08, 87.5], ["M9", 125.08, 112.5], ["M9", 125.08, 137.5], ["M9", 125.08, 162.5], ["M9", 125.08, 187.5], ["M9", 125.08, 212.5],
+    ["M9", 149.08, 12.5], ["M9", 149.08, 37.5], ["M9", 149.08, 62.5], ["M9", 149.08, 87.5], ["M9", 149.08, 112.5], ["M9", 149.08, 137.5], ["M9", 149.08, 162.5], ["M9", 149.08, 187.5], ["M9", 149.08, 212.5],
+    ["M9", 173.08, 12.5], ["M9", 173.08, 37.5], ["M9", 173.08, 62.5], ["M9", 173.08, 87.5], ["M9", 173.08, 112.5], ["M9", 173.08, 137.5], ["M9", 173.08, 162.5], ["M9", 173.08, 187.5], ["M9", 173.08, 212.5],
+    ["M9", 197.08, 12.5], ["M9", 197.08, 37.5], ["M9", 197.08, 62.5], ["M9", 197.08, 87.5], ["M9", 197.08, 112.5], ["M9", 197.08, 137.5], ["M9", 197.08, 162.5], ["M9", 197.08, 187.5], ["M9", 197.08, 212.5],
+    ["M9", 221.08, 12.5], ["M9", 221.08, 37.5], ["M9", 221.08, 62.5], ["M9", 221.08, 87.5], ["M9", 221.08, 112.5], ["M9", 221.08, 137.5], ["M9", 221.08, 162.5], ["M9", 221.08, 187.5], ["M9", 221.08, 212.5],
+    ["M9", 245.08, 12.5], ["M9", 245.08, 37.5], ["M9", 245.08, 62.5], ["M9", 245.08, 87.5], ["M9", 245.08, 112.5], ["M9", 245.08, 137.5], ["M9", 245.08, 162.5], ["M9", 245.08, 187.5], ["M9", 245.08, 212.5],
+    ["M9", 269.08, 12.5], ["M9", 269.08, 37.5], ["M9", 269.08, 62.5], ["M9", 269.08, 87.5], ["M9", 269.08, 112.5], ["M9", 269.08, 137.5], ["M9", 269.08, 162.5], ["M9", 269.08, 187.5], ["M9", 269.08, 212.5],
+    ["M9", 293.08, 12.5], ["M9", 293.08, 37.5], ["M9", 293.08, 62.5], ["M9", 293.08, 87.5], ["M9", 293.08, 112.5], ["M9", 293.08, 137.5], ["M9", 293.08, 162.5], ["M9", 293.08, 187.5], ["M9", 293.08, 212.5],
+    ["M9", 317.08, 12.5], ["M9", 317.08, 37.5], ["M9", 317.08, 62.5], ["M9", 317.08, 87.5], ["M9", 317.08, 112.5], ["M9", 317.08, 137.5], ["M9", 317.08, 162.5], ["M9", 317.08, 187.5], ["M9", 317.08, 212.5],
+    ["M9", 341.08, 12.5], ["M9", 341.08, 37.5], ["M9", 341.08, 62.5], ["M9", 341.08, 87.5], ["M9", 341.08, 112.5], ["M9", 341.08, 137.5], ["M9", 341.08, 162.5], ["M9", 341.08, 187.5], ["M9", 341.08, 212.5],
+    ["M9", 365.08, 12.5], ["M9", 365.08, 37.5], ["M9", 365.08, 62.5], ["M9", 365.08, 87.5], ["M9", 365.08, 112.5], ["M9", 365.08, 137.5], ["M9", 365.08, 162.5], ["M9", 365.08, 187.5], ["M9", 365.08, 212.5],
+    ["M9", 389.08, 12.5], ["M9", 389.08, 37.5], ["M9", 389.08, 62.5], ["M9", 389.08, 87.5], ["M9", 389.08, 112.5], ["M9", 389.08, 137.5], ["M9", 389.08, 162.5], ["M9", 389.08, 187.5], ["M9", 389.08, 212.5],
+    ["M9", 413.08, 12.5], ["M9", 413.08, 37.5], ["M9", 413.08, 62.5], ["M9", 413.08, 87.5], ["M9", 413.08, 112.5], ["M9", 413.08, 137.5], ["M9", 413.08, 162.5], ["M9", 413.08, 187.5], ["M9", 413.08, 212.5],
+    ["M9", 437.08, 12.5], ["M9", 437.08, 37.5], ["M9", 437.08, 62.5], ["M9", 437.08, 87.5], ["M9", 437.08, 112.5], ["M9", 437.08, 137.5], ["M9", 437.08, 162.5], ["M9", 437.08, 187.5], ["M9", 437.08, 212.5],
+    ["M9", 461.08, 12.5], ["M9", 461.08, 37.5], ["M9", 461.08, 62.5], ["M9", 461.08, 87.5], ["M9", 461.08, 112.5], ["M9", 461.08, 137.5], ["M9", 461.08, 162.5], ["M9", 461.08, 187.5], ["M9", 461.08, 212.5],
 ]
 sources.VSS = [
-    ["M9", 31.08, 15.0], ["M9", 31.08, 65.0], ["M9", 31.08, 115.0], ["M9", 31.08, 165.0], ["M9", 31.08, 200.0],
-    ["M9", 81.08, 15.0], ["M9", 81.08, 65.0], ["M9", 81.08, 115.0], ["M9", 81.08, 165.0], ["M9", 81.08, 200.0],
-    ["M9", 131.08, 15.0], ["M9", 131.08, 65.0], ["M9", 131.08, 115.0], ["M9", 131.08, 165.0], ["M9", 131.08, 200.0],
-    ["M9", 181.08, 15.0], ["M9", 181.08, 65.0], ["M9", 181.08, 115.0], ["M9", 181.08, 165.0], ["M9", 181.08, 200.0],
-    ["M9", 231.08, 15.0], ["M9", 231.08, 65.0], ["M9", 231.08, 115.0], ["M9", 231.08, 165.0], ["M9", 231.08, 200.0],
-    ["M9", 281.08, 15.0], ["M9", 281.08, 65.0], ["M9", 281.08, 115.0], ["M9", 281.08, 165.0], ["M9", 281.08, 200.0],
-    ["M9", 331.08, 15.0], ["M9", 331.08, 65.0], ["M9", 331.08, 115.0], ["M9", 331.08, 165.0], ["M9", 331.08, 200.0],
-    ["M9", 381.08, 15.0], ["M9", 381.08, 65.0], ["M9", 381.08, 115.0], ["M9", 381.08, 165.0], ["M9", 381.08, 200.0],
-    ["M9", 431.08, 15.0], ["M9", 431.08, 65.0], ["M9", 431.08, 115.0], ["M9", 431.08, 165.0], ["M9", 431.08, 200.0],
-    ["M9", 456.08, 15.0], ["M9", 456.08, 65.0], ["M9", 456.08, 115.0], ["M9", 456.08, 165.0], ["M9", 456.08, 200.0],
+    ["M9", 14.08, 12.5], ["M9", 14.08, 37.5], ["M9", 14.08, 62.5], ["M9", 14.08, 87.5], ["M9", 14.08, 112.5], ["M9", 14.08, 137.5], ["M9", 14.08, 162.5], ["M9", 14.08, 187.5], ["M9", 14.08, 212.5],
+    ["M9", 38.08, 12.5], ["M9", 38.08, 37.5], ["M9", 38.08, 62.5], ["M9", 38.08, 87.5], ["M9", 38.08, 112.5], ["M9", 38.08, 137.5], ["M9", 38.08, 162.5], ["M9", 38.08, 187.5], ["M9", 38.08, 212.5],
+    ["M9", 62.08, 12.5], ["M9", 62.08, 37.5], ["M9", 62.08, 62.5], ["M9", 62.08, 87.5], ["M9", 62.08, 112.5], ["M9", 62.08, 137.5], ["M9", 62.08, 162.5], ["M9", 62.08, 187.5], ["M9", 62.08, 212.5],
+    ["M9", 86.08, 12.5], ["M9", 86.08, 37.5], ["M9", 86.08, 62.5], ["M9", 86.08, 87.5], ["M9", 86.08, 112.5], ["M9", 86.08, 137.5], ["M9", 86.08, 162.5], ["M9", 86.08, 187.5], ["M9", 86.08, 212.5],
+    ["M9", 110.08, 12.5], ["M9", 110.08, 37.5], ["M9", 110.08, 62.5], ["M9", 110.08, 87.5], ["M9", 110.08, 112.5], ["M9", 110.08, 137.5], ["M9", 110.08, 162.5], ["M9", 110.08, 187.5], ["M9", 110.08, 212.5],
+    ["M9", 134.08, 12.5], ["M9", 134.08, 37.5], ["M9", 134.08, 62.5], ["M9", 134.08, 87.5], ["M9", 134.08, 112.5], ["M9", 134.08, 137.5], ["M9", 134.08, 162.5], ["M9", 134.08, 187.5], ["M9", 134.08, 212.5],
+    ["M9", 158.08, 12.5], ["M9", 158.08, 37.5], ["M9", 158.08, 62.5], ["M9", 158.08, 87.5], ["M9", 158.08, 112.5], ["M9", 158.08, 137.5], ["M9", 158.08, 162.5], ["M9", 158.08, 187.5], ["M9", 158.08, 212.5],
+    ["M9", 182.08, 12.5], ["M9", 182.08, 37.5], ["M9", 182.08, 62.5], ["M9", 182.08, 87.5], ["M9", 182.08, 112.5], ["M9", 182.08, 137.5], ["M9", 182.08, 162.5], ["M9", 182.08, 187.5], ["M9", 182.08, 212.5],
+    ["M9", 206.08, 12.5], ["M9", 206.08, 37.5], ["M9", 206.08, 62.5], ["M9", 206.08, 87.5], ["M9", 206.08, 112.5], ["M9", 206.08, 137.5], ["M9", 206.08, 162.5], ["M9", 206.08, 187.5], ["M9", 206.08, 212.5],
+    ["M9", 230.08, 12.5], ["M9", 230.08, 37.5], ["M9", 230.08, 62.5], ["M9", 230.08, 87.5], ["M9", 230.08, 112.5], ["M9", 230.08, 137.5], ["M9", 230.08, 162.5], ["M9", 230.08, 187.5], ["M9", 230.08, 212.5],
+    ["M9", 254.08, 12.5], ["M9", 254.08, 37.5], ["M9", 254.08, 62.5], ["M9", 254.08, 87.5], ["M9", 254.08, 112.5], ["M9", 254.08, 137.5], ["M9", 254.08, 162.5], ["M9", 254.08, 187.5], ["M9", 254.08, 212.5],
+    ["M9", 278.08, 12.5], ["M9", 278.08, 37.5], ["M9", 278.08, 62.5], ["M9", 278.08, 87.5], ["M9", 278.08, 112.5], ["M9", 278.08, 137.5], ["M9", 278.08, 162.5], ["M9", 278.08, 187.5], ["M9", 278.08, 212.5],
+    ["M9", 302.08, 12.5], ["M9", 302.08, 37.5], ["M9", 302.08, 62.5], ["M9", 302.08, 87.5], ["M9", 302.08, 112.5], ["M9", 302.08, 137.5], ["M9", 302.08, 162.5], ["M9", 302.08, 187.5], ["M9", 302.08, 212.5],
+    ["M9", 326.08, 12.5], ["M9", 326.08, 37.5], ["M9", 326.08, 62.5], ["M9", 326.08, 87.5], ["M9", 326.08, 112.5], ["M9", 326.08, 137.5], ["M9", 326.08, 162.5], ["M9", 326.08, 187.5], ["M9", 326.08, 212.5],
+    ["M9", 350.08, 12.5], ["M9", 350.08, 37.5], ["M9", 350.08, 62.5], ["M9", 350.08, 87.5], ["M9", 350.08, 112.5], ["M9", 350.08, 137.5], ["M9", 350.08, 162.5], ["M9", 350.08, 187.5], ["M9", 350.08, 212.5],
+    ["M9", 374.08, 12.5], ["M9", 374.08, 37.5], ["M9", 374.08, 62.5], ["M9", 374.08, 87.5], ["M9", 374.08, 112.5], ["M9", 374.08, 137.5], ["M9", 374.08, 162.5], ["M9", 374.08, 187.5], ["M9", 374.08, 212.5],
+    ["M9", 398.08, 12.5], ["M9", 398.08, 37.5], ["M9", 398.08, 62.5], ["M9", 398.08, 87.5], ["M9", 398.08, 112.5], ["M9", 398.08, 137.5], ["M9", 398.08, 162.5], ["M9", 398.08, 187.5], ["M9", 398.08, 212.5],
+    ["M9", 422.08, 12.5], ["M9", 422.08, 37.5], ["M9", 422.08, 62.5], ["M9", 422.08, 87.5], ["M9", 422.08, 112.5], ["M9", 422.08, 137.5], ["M9", 422.08, 162.5], ["M9", 422.08, 187.5], ["M9", 422.08, 212.5],
+    ["M9", 446.08, 12.5], ["M9", 446.08, 37.5], ["M9", 446.08, 62.5], ["M9", 446.08, 87.5], ["M9", 446.08, 112.5], ["M9", 446.08, 137.5], ["M9", 446.08, 162.5], ["M9", 446.08, 187.5], ["M9", 446.08, 212.5],
 ]
 
 [[allow]]

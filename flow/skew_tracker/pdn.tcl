@@ -13,9 +13,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
+# The kit gives M8 and M9 the sheet resistance of M7, so the mesh takes the
+# widest straps the layers allow (2 um) at the 1 um spacing that such wide
+# straps need, two thirds of each layer. M7 carries the lanes' current down
+# to their M6 pins, at twice the density of the lanes' own M6 straps.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -32,7 +36,13 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells skew_lane \
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
-# The SRAMs' supply pins run on M4 under the M5 straps.
+# The SRAMs' supply pins run on M4 across each macro. An SRAM draws several
+# mA, more than the band's thin M5 straps carry, so each gets dense M5 and M6
+# straps of its own, joined to the M7 straps above it.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram_256x64} -halo {1 1 1 1}
+add_pdn_stripe -grid srams -layer M5 -width 0.504 -spacing 0.216 -pitch 1.44 -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width 0.544 -spacing 0.224 -pitch 1.536 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

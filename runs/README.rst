@@ -19,7 +19,8 @@ and is an estimate. Records of the runs follow the table.
      - hold WNS (ps)
      - overflow (gcells)
      - router DRC
-     - area (um2)
+     - cells
+     - cell area (um2)
    * - R01
      - lane
      - synthesis
@@ -28,7 +29,8 @@ and is an estimate. Records of the runs follow the table.
      -
      -
      -
-     - 4,300 cells
+     - 30,663 synthesized
+     - 4,300
    * - R01
      - top
      - synthesis
@@ -37,6 +39,7 @@ and is an estimate. Records of the runs follow the table.
      -
      -
      -
+     - 23,039 synthesized
      - 48,852 with macros
    * - R02
      - top
@@ -47,6 +50,7 @@ and is an estimate. Records of the runs follow the table.
      - 829
      -
      -
+     -
    * - R03
      - lane
      - route
@@ -55,7 +59,8 @@ and is an estimate. Records of the runs follow the table.
      - +10.1
      - 1 at placement
      - 0
-     - 4,941 cells
+     - 34,678
+     -
    * - R03
      - top
      - route
@@ -64,7 +69,8 @@ and is an estimate. Records of the runs follow the table.
      - +4.2
      - 31 at placement
      - 0
-     - 5,304 cells, 60,292 macros
+     - 45,726
+     -
 
    * - R04
      - lane
@@ -74,7 +80,8 @@ and is an estimate. Records of the runs follow the table.
      - +5.7
      -
      - 0
-     - 4,903 cells
+     -
+     -
 
    * - R05
      - top
@@ -84,7 +91,8 @@ and is an estimate. Records of the runs follow the table.
      - -4.2
      -
      - 0
-     - 45,452 cells
+     -
+     -
    * - R05
      - lane
      - route
@@ -93,7 +101,8 @@ and is an estimate. Records of the runs follow the table.
      - +8.6
      -
      - 0
-     - 34,589 cells
+     -
+     -
 
    * - R06
      - top
@@ -103,7 +112,8 @@ and is an estimate. Records of the runs follow the table.
      - -3.0
      -
      - 0
-     - 39,161 placed cells
+     -
+     -
 
    * - R08
      - top
@@ -113,6 +123,7 @@ and is an estimate. Records of the runs follow the table.
      - +12.7
      -
      - 0
+     - 23,039 synthesized, 39,161 placed
      -
 
    * - R09
@@ -123,7 +134,8 @@ and is an estimate. Records of the runs follow the table.
      - +1.2
      -
      - 0
-     - 33,292 placed cells
+     - 30,846 synthesized, 33,292 placed
+     -
 
    * - R10
      - top
@@ -133,7 +145,8 @@ and is an estimate. Records of the runs follow the table.
      - +13.9
      -
      - 0
-     - 40,639 placed cells
+     - 23,321 synthesized, 40,639 placed; 269,887 in the whole block
+     -
 
 
 RTL freeze
@@ -145,6 +158,14 @@ from failing runs: the held strobes of run R07 (bench runs ``stop`` and
 lane's netlist simulation (18 of 18 runs). From here an RTL change needs a
 reason from a report, a review finding or a failing test, and its record
 names it.
+
+One change follows the freeze. The clock generator now loads the phase
+counter with 0 in the first ``clk_core`` cycle after a joint reset ends,
+where it loaded 3 as the joint reset began. The old load was missed when
+both of its detecting registers powered up at one, which the design review
+lists as a weakness, and the netlist runs of ``test=limits`` fail from such
+starts at both levels (``signoff/pending``). Both levels must run again on
+the change, and the record of that run names it.
 
 
 Records

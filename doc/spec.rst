@@ -649,6 +649,30 @@ under the band is wider than the plan's first 10 um because the top's
 signals along the row can use only that gap and M7 above the lanes (run R02).
 
 
+Power grid
+----------
+
+- Lanes: rails on M1 and M2, straps on M5 (0.12 um at 5.4 um) and M6
+  (0.288 um at 5.4 um). The M6 straps are the lane's supply pins.
+- Top: the same rails and M5 and M6 straps in its own rows, M7 straps
+  (0.544 um at 5.4 um) over the whole block that land on the lanes' M6 pins,
+  and a mesh of M8 and M9 straps 2 um wide at a 6 um pitch. The kit gives M8
+  and M9 the sheet resistance of M7, so the mesh takes the widest straps the
+  layers allow, at the 1 um spacing that such straps need.
+- Each SRAM has M5 (0.504 um at 1.44 um) and M6 (0.544 um at 1.536 um) straps
+  of its own over its M4 supply pins, joined to the M7 straps. An SRAM draws
+  several mA, which the band's 0.12 um M5 straps could not carry within the
+  top's share of the drop (run R11).
+- Feed points are bump sites on every fourth M9 strap of each net, 24 um
+  apart, ``VDD`` at x = 5.08 + 24i um and ``VSS`` at x = 14.08 + 24i um, in
+  rows at y = 12.5 + 25j um.
+- The static IR drop of 2.5% per rail is shared as 1.0% inside a lane and
+  1.5% from the bumps to the lanes' pins, with 2.5 mW for each SRAM. The
+  sign-off adds those 2.5 mW to the power that each SRAM's own Liberty view
+  gives for the workload, 3.6 to 6.6 mW an SRAM in all, so the drop is judged
+  with more SRAM current than the specification assumes.
+
+
 Lane port budgets
 =================
 

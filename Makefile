@@ -223,7 +223,8 @@ ci-flow: place-lane views place-top final-top pictures
 # after another fails, and the last step reports them all. The lane runs
 # before the top, whose run needs its verdict, and the top waits for the
 # gate-level power and latency runs, since together they would not fit in
-# memory. SIGNOFF_FLAGS passes --record or --release to both levels' runs.
+# memory. SIGNOFF_FLAGS passes --record or --release to both levels' runs,
+# never both: a release run compares its figures with a recorded run's.
 # make -j3 signoff runs the independent steps side by side.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff

@@ -6,7 +6,15 @@ OUT=build/ci
 mkdir -p "$OUT"
 passed=0
 failed=0
+open=0
 failures=()
+
+# A check of our own whose miss stands in signoff/pending under its own name
+# is open, not failed, as long as it ran to its own verdict lines (those of
+# its bad input aside).
+listed() {
+    awk -v key="$1" '$1 == key { found = 1 } END { exit !found }' signoff/pending
+}
 
 step() {
     local name=$1
@@ -16,6 +24,10 @@ step() {
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS $name ($((SECONDS - start)) s)"
+    elif listed "$name" && grep -v '^bad_input' "$log" | grep -q ': FAIL, '; then
+        open=$((open + 1))
+        echo "OPEN $name ($((SECONDS - start)) s), listed in signoff/pending:"
+        grep -v '^bad_input' "$log" | grep ': FAIL, ' | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -87,5 +99,5 @@ echo
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,7 +3,7 @@ Vetiver-TST: notes for chip integration
 =======================================
 
 Vetiver-TST (``skew_tracker``) is one hard block, 470.3 x 226.8 um in the
-present build. Eight copies of the lane (``skew_lane``, 47.4 x 142.4 um)
+build of R11. Eight copies of the lane (``skew_lane``, 47.4 x 142.4 um)
 stand in a row along the south edge, and the top's logic and its 14 SRAMs
 fill a band along the north edge. The samples enter from the south and the
 tap sets leave to the north. The register port and the resets sit on the
@@ -13,7 +13,7 @@ the interface description and the behaviour is in the plan.
 
 We give here what the chip team needs to place, feed and time the block,
 which is not signed off yet. Every figure names the run that made it, and
-"present build" marks figures measured on the present commit's databases.
+R11 is the clean build of ``37caac8`` with its whole sign-off runs.
 
 Clocks
 ======
@@ -33,17 +33,19 @@ three above each lane and three for the top. Insertion counts from the pin
 to the register clock pins, with both levels' extracted wires.
 
 .. csv-table::
-   :header: "figure (ps)", "limit", "R09, SS", "present build, SS", "present build, FF"
+   :header: "figure (ps)", "limit", "R11, SS", "R11, FF"
 
-   "insertion, ``clk_core``", "650", "506", "506.8", "300.7"
-   "insertion, ``clk_half``", "765", "508", "513.7", "299.7"
-   "insertion, ``clk_quarter``", "765", "498", "503.4", "294.7"
-   "mean ``clk_core`` arrival, top / lanes", "", "470.0 / 467.6", "473.1 / 468.5", "276.8 / 277.5"
-   "skew across the block, core / half / quarter", "120", "13 / 19 / 12", "15.0 / 26.1 / 16.9", "11.5 / 18.1 / 15.7"
-   "cross-clock register pairs, worst", "120", "18", "16.5", "12.2"
+   "insertion, ``clk_core``", "650", "500.0", "296.8"
+   "insertion, ``clk_half``", "765", "552.4", "328.8"
+   "insertion, ``clk_quarter``", "765", "521.4", "306.9"
+   "skew across the block, core / half / quarter", "120", "10.1 / 63.9 / 37.9", "8.0 / 46.1 / 29.0"
+   "24 lane clock pins within", "20", "7.6", "4.4"
+   "cross-clock register pairs, worst", "120", "42.1", "33.7"
 
-The present build's figures come from ``make clock-report``, which passed
-at both corners.
+These come from ``make clock-report`` on the build of R11 (a clean
+checkout of ``37caac8``), which passed at both corners. The wider
+``clk_half`` spread of R11 is between the top's own register-port sinks
+and the lanes.
 
 Divided clocks
 --------------
@@ -101,7 +103,7 @@ The block takes the budgets below at its pins, in ps of the named clock.
 Each counts from the mean arrival of that clock at the block's registers,
 not from the ``clk_core`` pin (design review, DR-10). The chip's tree must
 therefore bring the block's registers level with those of its neighbours.
-In the present build that puts the ``clk_core`` pin about 469 ps (SS) and
+In R11 that puts the ``clk_core`` pin about 469 ps (SS) and
 278 ps (FF) ahead of the neighbours' registers. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
 
@@ -125,7 +127,7 @@ Scan
 
 The block has 32 chains of muxed-D scan flops. Top chain k runs through
 chain k mod 4 of lane k / 4 (1,257 flops) and then through a share of the
-top's 5,858 flops. In the present build 30 chains hold 1,440 flops and
+top's 5,858 flops. In R11 30 chains hold 1,440 flops and
 chains 15 and 31 hold 1,441, against a limit of 1,500. Low-transparent
 lockup latches on the launching clock join every change of clock. There
 are 7 in each lane and 65 at the top, 32 of them behind the lane segments
@@ -150,27 +152,28 @@ are their supply pins, and the top adds M7, M8 and M9 over the whole block.
    "M1, M2", "both", "0.018", "0.54", "rails on the cell rows"
    "M5", "both", "0.12", "5.4", "straps"
    "M6", "both", "0.288", "5.4", "straps, the lanes' supply pins"
-   "M7", "top", "0.544", "10.8", "lands on the lanes' M6 pins"
-   "M8", "top", "1.6", "25.0", "mesh"
-   "M9", "top", "1.6", "25.0", "mesh and feed points"
+   "M7", "top", "0.544", "5.4", "lands on the lanes' M6 pins"
+   "M8", "top", "2.0", "6.0", "mesh"
+   "M9", "top", "2.0", "6.0", "mesh and feed points"
+   "M5, M6 over each SRAM", "top", "0.504, 0.544", "1.44, 1.536", "the SRAM's own straps, joined to M7"
 
-The M9 straps of ``VDD`` lie at x = 8.68 + 25k um and end at y = 209.5 um,
-those of ``VSS`` at x = 6.08 + 25k um and end at y = 206.9 um. The IR check
-feeds the grid at bump sites on every second strap of each net, ``VDD`` at
-x = 8.68 + 50i and ``VSS`` at x = 31.08 + 50i, in rows at y = 15, 65, 115,
-165 and 200 um. The last ``VSS`` column sits on the last strap at
-x = 456.08 um, because 481.08 um would lie outside the die.
+The M9 straps of ``VSS`` lie at x = 2.08 + 6k um and those of ``VDD`` at
+x = 5.08 + 6k um. The chip feeds the grid at bump sites on every fourth
+strap of each net, 24 um apart, ``VDD`` at x = 5.08 + 24i and ``VSS`` at
+x = 14.08 + 24i, in rows at y = 12.5 + 25j um. These are the points that
+the IR check uses, and ``make feed-points`` checks each against the routed
+straps.
 
 .. csv-table::
    :header: "part of the path", "limit", "measured"
 
-   "a lane, from its M6 pins", "1.0%", "0.36% (R09)"
-   "the top, from the bumps to the lanes' pins", "1.5%", "not judged (R10)"
-   "bump to a lane cell, in all", "2.5%", ""
+   "a lane, from its M6 pins", "1.0%", "0.35% (R11)"
+   "the top, from the bumps to the lanes' pins", "1.5%", "0.78% VDD, 0.75% VSS (R11)"
+   "bump to a lane cell, in all", "2.5%", "1.12% (R11, the sum of both levels)"
 
-The SRAM power is not measured. Each of the 14 macros counts as 2.5 mW in
-the limits, 35 mW in all. In the workload window of R10 the block drew
-183.1 mW, of which 173.7 mW in macros (the lanes and the SRAMs).
+The SRAM power is not measured. The limits add 2.5 mW to each macro's power
+from its own typical Liberty view, so an SRAM counts as 3.6 to 6.6 mW in the
+IR check, more than the 2.5 mW that the specification assumes. In the workload window of R11 the block drew 183.9 mW, of which 175.0 mW in macros (the lanes and the SRAMs).
 
 SRAM views
 ==========
@@ -198,12 +201,10 @@ both levels with their clock trees and leaves out the 14 SRAMs. At least
    :header: "databases", "full load (mW)", "idle (mW)", "idle share", "limit"
 
    "routed levels of R08", "108.3", "12.5", "11.57%", "15%"
-   "present build", "108.5", "12.5", "11.50%", "15%"
+   "routed levels of R11", "108.88", "12.67", "11.63%", "15%"
 
-The first figure was taken on the databases of R08, before the clock
-balance of R09. The second comes from ``make idle-power`` on the present
-build, with every cell pin annotated. Neither run was on the databases of
-R10.
+The R11 figure is the hand-off figure. It comes from ``make idle-power`` on
+the clean build of ``37caac8`` within ``make signoff``.
 
 Partition abstracts
 ===================
@@ -221,14 +222,14 @@ wires.
    "LEF", "placement and routing", "every layout check"
    "GDS", "merge", "every layout check"
 
-The top's timing on the abstracts and the flat timing across both levels
-(``make flat-timing``) both pass on the databases of R09.
+The top's timing on the abstracts passes in R11, and the flat timing across
+both levels (``make flat-timing``) misses hold by 2.4 ps at FF, as below.
 
 .. csv-table::
    :header: "check", "the top's sign-off on the views", "flat across both levels"
 
-   "setup, SS", "+30.2 ps (R10)", "+21.3 ps (R09)"
-   "hold, FF", "+13.9 ps (R10)", "+10.8 ps (R09)"
+   "setup, SS", "+27.1 ps (R11)", "+13.3 ps (R11)"
+   "hold, FF", "+10.9 ps (R11)", "-2.4 ps (R11)"
 
 The top's sign-off times only its own paths, and a path into a lane only up
 to the lane pin, against the view's arc. The flat run times every path
@@ -239,37 +240,53 @@ registers, which neither level times whole. They do not name the paths
 behind the +21.3 and +10.8 ps figures, so the difference is not explained
 by the records.
 
-In the present build the worst flat setup path is again a sample path
-(``sample_data[630]`` into lane 4, +13.9 ps at SS), and the worst flat hold
-in ``func`` is at a scan input inside lane 6 (+10.8 ps at FF). In ``shift``
-the present build misses hold at one endpoint, ``scan_en`` into a flop of
-``u_accum7``, by 68.3 ps at SS and 42.7 ps at FF. R09's flat run did not
-show this, and it is not yet traced.
+In R11 the worst flat setup path is a sample path (+13.3 ps at SS), and
+flat hold misses by 2.4 ps at FF in ``func`` (1.3 ps in ``shift``) on
+``sample_data[809]`` into lane 6's capture register. The input delay
+counts from one reference register, in lane 7, whose ``clk_core`` leaf is
+36 ps earlier than lane 6's at FF, and neither level sees that spread
+between lanes when it pads the sample nets. The miss is listed in the
+pending list, and the chip should allow for it on the sample tap's hold.
 
 Hand-off views
 ==============
 
-The list of views handed to the chip team is given by ``make handoff``.
+``make handoff`` writes the views of both levels from their finished
+databases into ``build/handoff/LEVEL``. The top's GDS holds the lanes'
+layouts. The SDC files stand alone: each port delay is written against the
+register that the constraints' mean clock arrival chose, so no file needs
+the sign-off's helper procedures. The ASAP7 kit has one set of extraction
+rules, so the three SPEF files of a level carry the same wires.
 
 .. csv-table::
-   :header: "view", "file", "level", "corner"
+   :header: "view", "lane (``skew_lane``)", "top (``skew_tracker``)"
 
-   "to be filled from the release run", "", "", ""
+   "layout", "``skew_lane.gds``", "``skew_tracker.gds``, lanes merged"
+   "abstract", "``skew_lane.lef``, the one the top was laid out with", "``skew_tracker.lef``"
+   "timing", "``skew_lane_{slow,typical,fast}.lib``", "``skew_tracker_{slow,typical,fast}.lib``"
+   "netlist", "``skew_lane.v``, ``skew_lane_pg.v`` with supply pins", "``skew_tracker.v``, ``skew_tracker_pg.v``"
+   "parasitics", "``skew_lane_{slow,typical,fast}.spef``", "``skew_tracker_{slow,typical,fast}.spef``"
+   "constraints", "``skew_lane_func.sdc``, ``skew_lane_shift.sdc``", "``skew_tracker_func.sdc``, ``skew_tracker_shift.sdc``"
+
+``make handoff-check`` reads each hand-off SDC alone in a fresh session of
+the layout tool, and reads the top's files in the sign-off's own timer
+against the sign-off run's layout and parasitics. In R11 every file reads
+back alone in the layout tool, and the project's own constraint file, which
+sources the helper, is refused. The comparison does not pass: in ``func``
+at SS the sign-off's timer gives +66.9 ps setup on the hand-off SDC against
++20.9 ps in the layout tool, and in ``shift`` it finds no hold paths at all.
+The cause is not traced, so the hand-off SDC is not yet shown to time the
+top as the sign-off does. It stands in the pending list.
 
 Not signed off
 ==============
 
-These items stand in the sign-off's pending list at the time of writing,
-and the release run will update this section.
+Both levels give SIGNOFF PASS in R11, in both modes and at every corner,
+but no ``--release`` run of the top was taken, so there is no release yet.
+Two checks of our own stand in the pending list:
 
 .. csv-table::
-   :header: "level", "check", "state"
+   :header: "check", "state in R11"
 
-   "lane", "netlist simulation", "``test=limits`` fails on both netlists from some starts. The phase counter was not loaded by the first joint reset when its two registers powered up at one."
-   "lane", "electrical", "18 pins of the ``scan_en`` tree have a slew of up to 380.4 ps against 320 ps."
-   "lane", "record", "Not recorded until a whole run passes its function checks."
-   "top", "netlist simulation", "``test=limits`` fails from some starts, with the same cause."
-   "top", "levels", "Waits for the lane's whole run to pass."
-   "top", "placement", "The sign-off's own check stops on the top's fence over a gap in the rows. ``make placement-legal`` finds both levels legal."
-   "top", "IR drop", "Not judged in R10, because the feed points missed the M9 straps. They now sit on the straps and wait for a rerun."
-   "top", "record", "Not recorded until a whole run passes its function checks."
+   "flat timing", "hold -2.4 ps at FF (``func``) and -1.3 ps (``shift``) on one sample path into lane 6, described above"
+   "hand-off SDC read-back", "the sign-off's timer does not agree with the sign-off run on the stand-alone SDC, described under hand-off views"

@@ -147,6 +147,26 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 23,321 synthesized, 40,639 placed; 269,887 in the whole block
      -
+   * - R11
+     - lane
+     - whole sign-off, clean checkout of 37caac8, PASS
+     - +15.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,825 synthesized, 33,616 placed
+     - 4,943
+   * - R11
+     - top
+     - whole sign-off, clean checkout of 37caac8, PASS
+     - +27.1
+     - 0
+     - +10.9
+     - 22 edges after global routing
+     - 0
+     - 23,926 synthesized, 43,982 placed; 270,526 in the whole block
+     - 5,466 (cells, without macros)
 
 
 RTL freeze
@@ -184,3 +204,6 @@ Records
 - ``r09_clock_balance_and_lane_signoff.rst``: the lane views' missing wires,
   the clock balance across the levels, and the lane's whole run.
 - ``r10_top_signoff.rst``: the top's second whole run.
+- ``r11_closure.rst``: closure by class (phase counter load, resets between
+  clocks, ``scan_en`` and hold in shift, generator placement, IR drop) and
+  the whole runs of both levels from a clean checkout.

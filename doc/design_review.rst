@@ -169,3 +169,14 @@ simulation. None changes a specified output, and each stays listed.
   start state can miss and which never shortens a period. The bench runs
   ``limits`` on RTL from a random start and from all ones, and asserts the
   load and every divided interval.
+- Flat timing of R11 misses hold by 2.4 ps at FF on one sample path into
+  lane 6. The sample inputs' delays count from one reference register, and
+  the ``clk_core`` leaves of different lanes differ by up to 36 ps at FF,
+  which neither level sees when it pads its sample nets. Listed.
+- The top's stand-alone hand-off SDC, read in the sign-off's own timer,
+  gives a setup slack 40 ps above the sign-off run's in ``func`` and no
+  hold paths in ``shift``. Not traced. Listed.
+- A tap-set write taken just before ``rst_n`` asserts may be answered with
+  SLVERR and still land. The specification does not say what happens to an
+  access in flight at a reset, and the bench accepts the old or the new word,
+  never a mix.

@@ -255,7 +255,7 @@ Hand-off views
 databases into ``build/handoff/LEVEL``. The top's GDS holds the lanes'
 layouts. The SDC files stand alone: each port delay is written against the
 register that the constraints' mean clock arrival chose, so no file needs
-the sign-off's helper procedures. The ASAP7 kit has one set of extraction
+the sign-off's timing procedures. The ASAP7 kit has one set of extraction
 rules, so the three SPEF files of a level carry the same wires.
 
 .. csv-table::
@@ -272,7 +272,7 @@ rules, so the three SPEF files of a level carry the same wires.
 the layout tool, and reads the top's files in the sign-off's own timer
 against the sign-off run's layout and parasitics. In R11 every file reads
 back alone in the layout tool, and the project's own constraint file, which
-sources the helper, is refused. The comparison does not pass: in ``func``
+sources those procedures, is refused. The comparison does not pass: in ``func``
 at SS the sign-off's timer gives +66.9 ps setup on the hand-off SDC against
 +20.9 ps in the layout tool, and in ``shift`` it finds no hold paths at all.
 The cause is not traced, so the hand-off SDC is not yet shown to time the

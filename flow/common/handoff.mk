@@ -26,8 +26,8 @@ handoff_libs = HANDOFF_LIBS_SLOW='$(HANDOFF_LIBS_$(1)_slow)' \
 handoff_script = $(call layout_script,$(1),flow/common/write_handoff.tcl,$(HANDOFF_WORK)/$(3).log) \
   HANDOFF_VIEW=$(2) LAYOUT_IN=$(CURDIR)/build/$(1)/final.odb $(call handoff_libs,$(1))
 
-# These words in a written SDC mean that it still leans on the helper.
-HANDOFF_HELPER_WORDS := signoff|at_mean_arrival|mean_clock_arrival|clock_arrival|^source
+# These words in a written SDC mean that it still leans on the sign-off's timing procedures.
+HANDOFF_SIGNOFF_WORDS := signoff|at_mean_arrival|mean_clock_arrival|clock_arrival|^source
 
 # VIEWS OF ONE LEVEL
 # $(call handoff_level,LEVEL,SDC)
@@ -47,8 +47,8 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1).stamp $(foreach corner,$(HANDOF
 	@mkdir -p $$(@D)
 	$(call handoff_script,$(1),sdc,$(1)_$$*_sdc) LAYOUT_SDC=$(CURDIR)/$(2) HANDOFF_MODE=$$* \
 	  LAYOUT_OUT=$(CURDIR)/$$@
-	@if grep -n -E '$(HANDOFF_HELPER_WORDS)' $$@; then \
-	  echo "$$@ still leans on the sign-off helper"; rm $$@; exit 1; fi
+	@if grep -n -E '$(HANDOFF_SIGNOFF_WORDS)' $$@; then \
+	  echo "$$@ still leans on the sign-off timing procedures"; rm $$@; exit 1; fi
 
 HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
   $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v \
@@ -136,7 +136,7 @@ handoff-check: handoff handoff-check-bad-input
 	tclsh flow/common/handoff_compare.tcl $(HANDOFF_TOLERANCE_PS) $(HANDOFF_SIGNOFF_DIR) \
 	  $(call handoff_reports,signoff_timer) -- $(call handoff_reports,skew_tracker) | tee $(HANDOFF_CHECK)/comparison.txt
 
-# The project's own constraint file, which sources the helper, must be refused.
+# The project's own constraint file, which sources the sign-off's timing procedures, must be refused.
 handoff-check-bad-input: FLAT_THREADS := 4
 handoff-check-bad-input: $(HANDOFF_FILES_skew_lane)
 	@mkdir -p $(HANDOFF_CHECK)

@@ -15,7 +15,7 @@ foreach file [concat $sdc_file $::env(CHECK_DB) $::env(CHECK_SPEF) $::env(CHECK_
   }
 }
 
-# The file must stand alone, so any trace of the sign-off helper stops the
+# The file must stand alone, so any trace of the sign-off's timing procedures stops the
 # check before it is read.
 set handle [open $sdc_file]
 set text [read $handle]

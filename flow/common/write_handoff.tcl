@@ -40,11 +40,11 @@ if {$view eq "netlist"} {
 }
 
 # STAND-ALONE CONSTRAINTS FOR ONE MODE
-# The project's constraints take their port delays from the helper of the
+# The project's constraints take their port delays from the timing procedures of the
 # sign-off command, which counts them from the register nearest the mean clock
-# arrival. The constraints are read here with the helper on the routed layout
+# arrival. The constraints are read here with those procedures on the routed layout
 # at all three corners, and the timer writes them back with that register as
-# each delay's reference pin, so the written file needs no helper.
+# each delay's reference pin, so the written file needs none of them.
 if {$view eq "sdc"} {
   set corners {slow typical fast}
   define_corners {*}$corners

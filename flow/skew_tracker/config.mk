@@ -66,9 +66,10 @@ export SCAN_BLOCK_CHAINS = 4
 export SCAN_BLOCK_SUMMARY = $(LANE_DIR)/scan_chains.txt
 
 # REPAIR
-# Detailed routing took up to 14 ps of hold at the fast corner from paths that
-# the flow had padded to 10 ps, so the top pads hold to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# On the routed R11 top the estimate promised at most 3.4 ps more hold than
+# extraction at the fast corner on 95% of the 200 worst endpoints (9.1 ps at
+# worst), so 10 ps covers it with the ECO padding the rest on extracted wires.
+export HOLD_SLACK_MARGIN = 10
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/skew_tracker/cts_pre.tcl
@@ -93,3 +94,10 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/skew_tracker/final_pre.tcl
 # The ECO repairs on extracted wires, which sign-off reads within a few ps,
 # so it pads hold by less than the flow.
 export ECO_HOLD_MARGIN = 5
+
+# In R11 the register port's inputs met hold at the fast corner by 30.5 ps in
+# the top's own sign-off and missed by 2.4 ps in flat timing, where the port
+# reference is the whole block's mean register arrival. The top's clk_half
+# registers lie about 31 ps after the lanes'. The ECO pads those inputs as if
+# their budget began 35 ps earlier.
+export ECO_PORT_HOLD_PS = 35

@@ -124,8 +124,39 @@ while {[llength $pending]} {
 }
 utl::info FLW 606 "$scan_branches scan enable buffers made stronger"
 
+# INPUT HOLD AGAINST THE WHOLE BLOCK
+# Port delays count from the mean register arrival, which for the chip is the
+# whole block's and so lies in the lanes, earlier than the top's own registers.
+# For this repair only, inputs that reach the top's registers start their hold
+# budget ECO_PORT_HOLD_PS before the top's reference.
+set early_ports {}
+foreach port [all_inputs -no_clocks] {
+  set ends [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
+  if {[llength $ends] == 0} {
+    continue
+  }
+  set end_pin [get_property $ends endpoint]
+  if {[get_property [get_property $end_pin instance] ref_name] eq "skew_lane"} {
+    continue
+  }
+  set clock [get_property $ends startpoint_clock]
+  if {$clock eq ""} {
+    continue
+  }
+  set name [get_name $clock]
+  if {![info exists reference($name)]} {
+    set reference($name) [at_mean_arrival $name]
+  }
+  set_input_delay {*}$reference($name) -min [expr {-$::env(ECO_PORT_HOLD_PS)}] $port
+  lappend early_ports [get_name $port]
+}
+utl::info FLW 607 "[llength $early_ports] inputs reach the top's registers and start their hold budget\
+  $::env(ECO_PORT_HOLD_PS) ps early"
+
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # LEGALIZE
 # Cells that the repair left as they were are locked, so only new and resized

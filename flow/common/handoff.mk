@@ -116,8 +116,17 @@ HANDOFF_SIGNOFF_TIMER := openroad -no_init -no_splash -threads 4 -exit
 # $(call handoff_layout_check,LEVEL,MODE,CORNER)
 handoff_layout_check = $(call handoff_check_session,$(FLAT_TIMER),$(1),$(2),$(3),\
   $(HANDOFF)/$(1)/$(1)_$(2).sdc,build/$(1)/final.odb,$(HANDOFF)/$(1)/$(1)_$(3).spef,$(1)_$(2)_$(3))
+# The sign-off reads its own copies of the sequential libraries, in which a
+# clock gate's fall arc has no condition. With the kit's files the timer
+# passes no rising edge through a gate whose enable or test enable is held
+# at 1, which leaves every register of shift untimed, so its session reads
+# the sign-off's copies wherever the run holds one.
+signoff_library = $(firstword $(wildcard $(HANDOFF_SIGNOFF_DIR)/liberty$(1)) $(1))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_LIBS_signoff_timer_$(corner) = \
+  $$(foreach lib,$$(HANDOFF_LIBS_skew_tracker_$(corner)),$$(call signoff_library,$$(lib)))))
+
 # $(call handoff_signoff_check,MODE,CORNER)
-handoff_signoff_check = $(call handoff_check_session,$(HANDOFF_SIGNOFF_TIMER),skew_tracker,$(1),$(2),\
+handoff_signoff_check = $(call handoff_check_session,$(HANDOFF_SIGNOFF_TIMER),signoff_timer,$(1),$(2),\
   $(HANDOFF)/skew_tracker/skew_tracker_$(1).sdc,$(HANDOFF_SIGNOFF_DIR)/layout/final.odb,\
   $(HANDOFF_SIGNOFF_DIR)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(2)).spef,signoff_timer_$(1)_$(2))
 

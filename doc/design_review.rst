@@ -87,7 +87,9 @@ First round
      - not a fault
      - Port budgets count from the mean clock arrival at the registers.
      - ``make flat-timing``, hold at the fast corner +10.8 ps in ``func``
-       and ``shift`` with 1,320 hold buffers on the sample nets (R09)
+       and ``shift`` with 1,320 hold buffers on the sample nets (R09). In
+       R12 the worst flat hold across a lane pin is a sample path, +19.3 ps
+       at FF.
 
 Second round
 ============
@@ -169,13 +171,28 @@ simulation. None changes a specified output, and each stays listed.
   start state can miss and which never shortens a period. The bench runs
   ``limits`` on RTL from a random start and from all ones, and asserts the
   load and every divided interval.
-- Flat timing of R11 misses hold by 2.4 ps at FF on one sample path into
-  lane 6. The sample inputs' delays count from one reference register, and
-  the ``clk_core`` leaves of different lanes differ by up to 36 ps at FF,
-  which neither level sees when it pads its sample nets. Listed.
-- The top's stand-alone hand-off SDC, read in the sign-off's own timer,
-  gives a setup slack 40 ps above the sign-off run's in ``func`` and no
-  hold paths in ``shift``. Not traced. Listed.
+- Each level counts its port budgets from its own registers' mean clock
+  arrival, and the chip counts them from the whole block's, which the lanes
+  set. The top's ``clk_half`` registers arrive about 31 ps after the lanes'
+  at FF, and in R11 the register port's inputs missed hold by 2.4 ps in flat
+  timing while the top's own sign-off passed them by 30.5 ps. Since R12 the
+  top's ECO pads those inputs as if their budget began 35 ps earlier, a
+  figure measured on R11 that a later layout could outgrow. Flat timing is
+  the check.
+- The hand-off SPEF comes from the layout tool's own extraction, which
+  leaves the sign-off's via resistances out. Read with it, the top's setup
+  is 3.2 to 9.8 ps below the sign-off's (R12).
+- Timed with the kit's own sequential libraries, the hand-off SDC leaves the
+  registers behind a clock gate held open untimed, every register in
+  ``shift``. The sign-off and our hand-off check read copies of the
+  libraries in which the gate's fall arc has no condition.
+- The mean-arrival procedure counts the SRAMs' clock pins as registers in
+  the layout tool, so the top's ``shift`` hand-off SDC takes
+  ``u_state_ram0.u_macro/clk`` as a port reference. It agrees with the
+  sign-off within 0.64 ps.
+- The layer values of the flow's parasitic estimate differ from extraction
+  by up to 36% (M2 resistance, M3 capacitance, R12). The installed flow
+  reads the kit's values at every stage, and no correction was applied.
 - A tap-set write taken just before ``rst_n`` asserts may be answered with
   SLVERR and still land. The specification does not say what happens to an
   access in flight at a reset, and the bench accepts the old or the new word,

@@ -245,15 +245,15 @@ Our own checks of that build:
   552.4 / 521.4 ps, lane pins within 7.6 ps, worst pair 42.1 ps. The
   ``clk_half`` spread grew from the trial builds' 24 ps, and lies between
   the top's register-port sinks and the lanes. It passes, and is not traced.
-- Flat timing misses hold at FF by 2.4 ps (``func``) and 1.3 ps (``shift``)
-  on ``sample_data[809]`` into lane 6. The port's input delay counts from a
-  reference register in lane 7 whose leaf is 36 ps earlier than lane 6's at
-  FF, a spread between lanes that neither level sees when it pads the
-  sample nets. Listed.
+- Flat timing misses hold at FF by 2.4 ps (``func``) and 1.3 ps (``shift``).
+  Listed. This record first named ``sample_data[809]`` into lane 6, which is
+  the worst hold path across a lane pin and passes by 25.8 ps. The failing
+  endpoint is ``u_axi.w_data[13]`` from ``s_axi_wdata[13]``, traced and
+  fixed in R12 (``r12_closure.rst``).
 - The hand-off check reads every SDC alone in the layout tool, but the
   sign-off's timer on the stand-alone top SDC gives +66.9 ps setup in
-  ``func`` (sign-off +27.1 ps) and no hold paths in ``shift``. Listed, not
-  traced.
+  ``func`` (sign-off +27.1 ps) and no hold paths in ``shift``. Listed here,
+  traced and fixed in R12.
 
 Release
 =======

@@ -167,6 +167,26 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 23,926 synthesized, 43,982 placed; 270,526 in the whole block
      - 5,466 (cells, without macros)
+   * - R12
+     - lane
+     - whole sign-off, clean checkout of 07589b8, PASS
+     - +15.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,846 synthesized, 33,616 placed
+     - 4,943
+   * - R12
+     - top
+     - whole sign-off, clean checkout of 07589b8, PASS
+     - +54.9
+     - 0
+     - +9.4
+     - 20 edges after global routing
+     - 0
+     - 23,960 synthesized, 41,909 placed; 310,837 in the whole block
+     - 5,336 (cells, without macros)
 
 
 RTL freeze
@@ -207,3 +227,8 @@ Records
 - ``r11_closure.rst``: closure by class (phase counter load, resets between
   clocks, ``scan_en`` and hold in shift, generator placement, IR drop) and
   the whole runs of both levels from a clean checkout.
+- ``r12_estimate.rst``: the top's parasitic estimate against extraction, by
+  layer, and the hold margin it supports.
+- ``r12_closure.rst``: input hold across the levels, the hand-off check, and
+  the whole and release runs of both levels from a clean checkout
+  (release 1.0).

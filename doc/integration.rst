@@ -297,7 +297,7 @@ Sign-off state
 
 Both levels are signed off in R12, the clean build of ``07589b8``: the
 whole sign-off of each gives SIGNOFF PASS in both modes and at every
-corner, and every check of our own passes. The release runs of that build
-are recorded in the runs (R12). What rests on estimates is
+corner, and every check of our own passes. The release runs of both levels
+in that build pass, and that commit is release 1.0. What rests on estimates is
 listed under SRAM views, and the known weaknesses are in the design
 review.

@@ -152,13 +152,13 @@ figures of these recorded runs.
 Release
 =======
 
-In the same build we then ran ``signoff run --release`` on each level, which
+Release 1.0 is ``07589b8``. In the same build we then ran ``signoff run --release`` on each level, which
 compares its figures with the recorded runs'.
 
 .. code-block:: text
 
    SIGNOFF PASS skew_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-   (the top's release run had not finished when this record was written)
+   SIGNOFF PASS skew_tracker: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The lane's first release run was stopped 15 minutes in, when the machine
 ran short of memory (1 GB free) with the top's recorded run beside it. The

@@ -175,18 +175,20 @@ set libraries $::env(FAST_LIB_FILES)
 set database $::env(ESTIMATE_DB)
 set spef_file $::env(ESTIMATE_SPEF)
 set sdc_file $::env(SDC_FILE)
-set rc_file $::env(SET_RC_TCL)
+set rc_files $::env(SET_RC_TCL)
 set route_file $::env(FASTROUTE_TCL)
 set rules_file $::env(RCX_RULES)
 
-foreach file [concat $libraries $database $spef_file $sdc_file $rc_file $route_file $rules_file] {
+if {[llength $rc_files] == 0} { stop "SET_RC_TCL names no file" }
+foreach file [concat $libraries $database $spef_file $sdc_file $rc_files $route_file $rules_file] {
     if {![file readable $file]} { stop "missing input $file" }
 }
 if {![string is integer -strict $sample_size] || $sample_size < 1} { stop "ESTIMATE_SAMPLE is not a count" }
 
 say "Parasitic estimate against extraction, mode $mode, fast corner" ""
 say "database" "  [describe $database]" "extracted parasitics" "  [describe $spef_file]"
-say "constraints" "  [describe $sdc_file]" "estimate values" "  [describe $rc_file]"
+say "constraints" "  [describe $sdc_file]" "estimate values"
+foreach file $rc_files { say "  [describe $file]" }
 say "libraries (fast)"
 foreach file $libraries { say "  $file" }
 
@@ -212,29 +214,41 @@ foreach line [split $sdc_messages \n] {
 }
 set_propagated_clock [all_clocks]
 
-source $rc_file
+foreach file $rc_files { source $file }
 source $route_file
 # The clock tree stage prices clock wires on one layer, and repair after it
-# sees the placement estimate with that price.
-set_wire_rc -clock -layer $::env(ESTIMATE_CLOCK_LAYER)
+# sees the placement estimate with that price. With "none" the value files
+# set it themselves.
+if {$::env(ESTIMATE_CLOCK_LAYER) ne "none"} {
+    set_wire_rc -clock -layer $::env(ESTIMATE_CLOCK_LAYER)
+}
 
 # ESTIMATE VALUES BY LAYER
-# The values come from the platform's script itself, in the libraries' units.
+# The values come from the value files themselves, in the libraries' units.
 
 set ohm [sta::unit_scale resistance]
 set farad [sta::unit_scale capacitance]
 set layer_rc {}
 set via_ohms {}
-set channel [open $rc_file]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
-        dict set layer_rc $layer [list [expr {$r * $ohm}] [expr {$c * $farad * 1e15}]]
-    } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via r]} {
-        dict set via_ohms $via [expr {$r * $ohm}]
+# Later files override earlier ones, layer by layer and value by value.
+foreach file $rc_files {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)(.*)$} $line -> layer options]} {
+            set values [expr {[dict exists $layer_rc $layer] ? [dict get $layer_rc $layer] : {"" ""}}]
+            if {[regexp {\-resistance\s+(\S+)} $options -> r]} { lset values 0 [expr {$r * $ohm}] }
+            if {[regexp {\-capacitance\s+(\S+)} $options -> c]} { lset values 1 [expr {$c * $farad * 1e15}] }
+            dict set layer_rc $layer $values
+        } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via r]} {
+            dict set via_ohms $via [expr {$r * $ohm}]
+        }
     }
+    close $channel
 }
-close $channel
-if {[dict size $layer_rc] == 0} { stop "no set_layer_rc values in $rc_file" }
+dict for {layer values} $layer_rc {
+    if {"" in $values} { stop "$layer has no resistance or no capacitance in $rc_files" }
+}
+if {[dict size $layer_rc] == 0} { stop "no set_layer_rc values in $rc_files" }
 
 # The rules give each metal's resistance at least width in kilohms per um.
 set rules_ohms {}

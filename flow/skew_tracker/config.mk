@@ -65,6 +65,11 @@ export SCAN_BLOCKS = u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_l
 export SCAN_BLOCK_CHAINS = 4
 export SCAN_BLOCK_SUMMARY = $(LANE_DIR)/scan_chains.txt
 
+# PARASITIC ESTIMATE
+# Every stage reads the platform's layer values with our corrections, which
+# bring the global route estimate of M2 to M5 and M7 to the extraction.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/skew_tracker/layer_rc.tcl
+
 # REPAIR
 # On the routed R11 top the estimate promised at most 3.4 ps more hold than
 # extraction at the fast corner on 95% of the 200 worst endpoints (9.1 ps at

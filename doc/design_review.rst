@@ -181,7 +181,7 @@ simulation. None changes a specified output, and each stays listed.
   the check.
 - The hand-off SPEF comes from the layout tool's own extraction, which
   leaves the sign-off's via resistances out. Read with it, the top's setup
-  is 3.2 to 9.8 ps below the sign-off's (R12).
+  is 2.6 to 13.2 ps below the sign-off's (R13, 3.2 to 9.8 ps in R12).
 - Timed with the kit's own sequential libraries, the hand-off SDC leaves the
   registers behind a clock gate held open untimed, every register in
   ``shift``. The sign-off and our hand-off check read copies of the
@@ -190,9 +190,15 @@ simulation. None changes a specified output, and each stays listed.
   the layout tool, so the top's ``shift`` hand-off SDC takes
   ``u_state_ram0.u_macro/clk`` as a port reference. It agrees with the
   sign-off within 0.64 ps.
-- The layer values of the flow's parasitic estimate differ from extraction
-  by up to 36% (M2 resistance, M3 capacitance, R12). The installed flow
-  reads the kit's values at every stage, and no correction was applied.
+- The kit's layer values for the flow's parasitic estimate differ from
+  extraction by up to 36% (M2 resistance, M3 capacitance, R12). Since R13
+  the top reads corrected values for M2 to M5 and M7 at every stage, and the
+  global route estimate still promised up to 6.0 ps of hold that the routed
+  top lacks. The lane keeps the kit's values.
+- With the corrected estimate the top's repair left the ``divider_phase[1]``
+  output slower. Flat timing meets it by only 4.8 ps at SS in R13 (the top's
+  own timing by 56.5 ps), because there the port reference is a lane
+  register that shares less of the launch clock path.
 - A tap-set write taken just before ``rst_n`` asserts may be answered with
   SLVERR and still land. The specification does not say what happens to an
   access in flight at a reset, and the bench accepts the old or the new word,

@@ -3,7 +3,7 @@ Vetiver-TST: notes for chip integration
 =======================================
 
 Vetiver-TST (``skew_tracker``) is one hard block, 470.3 x 226.8 um in the
-build of R12. Eight copies of the lane (``skew_lane``, 47.4 x 142.4 um)
+build of R13. Eight copies of the lane (``skew_lane``, 47.4 x 142.4 um)
 stand in a row along the south edge, and the top's logic and its 14 SRAMs
 fill a band along the north edge. The samples enter from the south and the
 tap sets leave to the north. The register port and the resets sit on the
@@ -12,8 +12,9 @@ routes on M1 to M7 and takes its supply on M9. Ports and registers are in
 the interface description and the behaviour is in the plan.
 
 We give here what the chip team needs to place, feed and time the block.
-Every figure names the run that made it, and R12 is the clean build of
-``07589b8`` with its whole sign-off runs.
+Every figure names the run that made it. R12 is the clean build of
+``07589b8`` with its whole sign-off and release runs, and R13 the clean
+build of ``1b53ffc`` with its whole sign-off runs.
 
 Clocks
 ======
@@ -33,19 +34,19 @@ three above each lane and three for the top. Insertion counts from the pin
 to the register clock pins, with both levels' extracted wires.
 
 .. csv-table::
-   :header: "figure (ps)", "limit", "R12, SS", "R12, FF"
+   :header: "figure (ps)", "limit", "R13, SS", "R13, FF"
 
-   "insertion, ``clk_core``", "650", "501.6", "297.1"
-   "insertion, ``clk_half``", "765", "556.4", "332.7"
-   "insertion, ``clk_quarter``", "765", "516.2", "304.1"
-   "skew across the block, core / half / quarter", "120", "11.6 / 67.6 / 33.4", "8.7 / 49.6 / 26.4"
-   "24 lane clock pins within", "20", "7.8", "4.0"
-   "cross-clock register pairs, worst", "120", "50.9", "39.4"
+   "insertion, ``clk_core``", "650", "500.7", "297.4"
+   "insertion, ``clk_half``", "765", "554.1", "325.6"
+   "insertion, ``clk_quarter``", "765", "514.7", "303.0"
+   "skew across the block, core / half / quarter", "120", "11.8 / 67.5 / 29.9", "8.5 / 43.1 / 24.5"
+   "24 lane clock pins within", "20", "8.5", "4.6"
+   "cross-clock register pairs, worst", "120", "43.7", "27.7"
 
-These come from ``make clock-report`` on the build of R12 (a clean
-checkout of ``07589b8``), which passed at both corners. The wider
+These come from ``make clock-report`` on the build of R13 (a clean
+checkout of ``1b53ffc``), which passed at both corners. The wider
 ``clk_half`` spread lies between the top's own ``clk_half`` registers,
-whose mean arrival is 302.6 ps at FF, and the lanes', at 267.7 to 271.0
+whose mean arrival is 288.8 ps at FF, and the lanes', at 267.2 to 272.1
 ps. The routed top's tree came out later than its estimate, and the pads
 in front of its gates can only add delay.
 
@@ -105,10 +106,10 @@ The block takes the budgets below at its pins, in ps of the named clock.
 Each counts from the mean arrival of that clock at the block's registers,
 not from the ``clk_core`` pin (design review, DR-10). The chip's tree must
 therefore bring the block's registers level with those of its neighbours.
-In R12 that puts the ``clk_core`` pin about 465 ps (SS) and
-275 ps (FF) ahead of the neighbours' registers. The register port's
+In R13 that puts the ``clk_core`` pin about 465 ps (SS) and
+276 ps (FF) ahead of the neighbours' registers. The register port's
 inputs end at the top's own ``clk_half`` registers, which arrive about
-30 ps after the block's mean at FF, and the top pads their hold for that. Every input is driven by a
+17 ps after the block's mean at FF, and the top pads their hold for 35 ps. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
 
 .. csv-table::
@@ -131,7 +132,7 @@ Scan
 
 The block has 32 chains of muxed-D scan flops. Top chain k runs through
 chain k mod 4 of lane k / 4 (1,257 flops) and then through a share of the
-top's 5,858 flops. In R12 30 chains hold 1,440 flops and
+top's 5,858 flops. In R13 30 chains hold 1,440 flops and
 chains 15 and 31 hold 1,441, against a limit of 1,500. Low-transparent
 lockup latches on the launching clock join every change of clock. There
 are 7 in each lane and 65 at the top, 32 of them behind the lane segments
@@ -171,13 +172,13 @@ straps.
 .. csv-table::
    :header: "part of the path", "limit", "measured"
 
-   "a lane, from its M6 pins", "1.0%", "0.35% (R12)"
-   "the top, from the bumps to the lanes' pins", "1.5%", "0.78% VDD, 0.70% VSS (R12)"
-   "bump to a lane cell, in all", "2.5%", "1.13% (R12, the sum of both levels)"
+   "a lane, from its M6 pins", "1.0%", "0.35% (R13)"
+   "the top, from the bumps to the lanes' pins", "1.5%", "0.78% VDD, 0.67% VSS (R13)"
+   "bump to a lane cell, in all", "2.5%", "1.13% (R13, the sum of both levels)"
 
 The SRAM power is not measured. The limits add 2.5 mW to each macro's power
 from its own typical Liberty view, so an SRAM counts as 3.6 to 6.6 mW in the
-IR check, more than the 2.5 mW that the specification assumes. In the workload window of R12 the block drew 183.9 mW, of which 175.0 mW in macros (the lanes and the SRAMs).
+IR check, more than the 2.5 mW that the specification assumes. In the workload window of R13 the block drew 183.8 mW (183.9 mW in R12, of which 175.0 mW in macros, the lanes and the SRAMs).
 
 SRAM views
 ==========
@@ -207,9 +208,10 @@ both levels with their clock trees and leaves out the 14 SRAMs. At least
    "routed levels of R08", "108.3", "12.5", "11.57%", "15%"
    "routed levels of R11", "108.88", "12.67", "11.63%", "15%"
    "routed levels of R12", "108.77", "12.56", "11.55%", "15%"
+   "routed levels of R13", "108.92", "12.71", "11.67%", "15%"
 
-The R12 figure is the hand-off figure. It comes from ``make idle-power`` on
-the clean build of ``07589b8`` within ``make signoff``.
+The R13 figure is the hand-off figure. It comes from ``make idle-power`` on
+the clean build of ``1b53ffc`` within ``make signoff``.
 
 Partition abstracts
 ===================
@@ -228,13 +230,13 @@ wires.
    "GDS", "merge", "every layout check"
 
 The top's timing on the abstracts and the flat timing across both levels
-(``make flat-timing``) both pass in R12, as below.
+(``make flat-timing``) both pass in R13, as below.
 
 .. csv-table::
    :header: "check", "the top's sign-off on the views", "flat across both levels"
 
-   "setup, SS", "+54.9 ps (R12)", "+34.4 ps (R12)"
-   "hold, FF", "+9.4 ps (R12)", "+10.2 ps (R12)"
+   "setup, SS", "+26.1 ps (R13)", "+4.8 ps (R13)"
+   "hold, FF", "+11.0 ps (R13)", "+10.2 ps (R13)"
 
 The top's sign-off times only its own paths, and a path into a lane only up
 to the lane pin, against the view's arc. The flat run times every path
@@ -245,8 +247,10 @@ port's inputs met hold by 30.5 ps at FF in the top's sign-off and missed
 by 2.4 ps flat, because the top's ``clk_half`` registers arrive about 31 ps
 after the lanes', which set the block's mean. Since R12 the top's ECO pads
 those inputs as if their budget began 35 ps earlier. The worst flat hold
-in R12 lies inside a lane (+10.2 ps), and the worst across a lane pin is a
-sample path (+19.3 ps at FF).
+in R13 lies inside a lane (+10.2 ps), and the worst across a lane pin is a
+sample path (+26.6 ps at FF). The worst flat setup is the ``divider_phase``
+output at +4.8 ps, which the top's own sign-off meets by 56.5 ps, because
+there its port reference shares more of the launch register's clock path.
 
 Hand-off views
 ==============
@@ -272,9 +276,9 @@ rules, so the three SPEF files of a level carry the same wires.
 the layout tool, and reads the top's files in the sign-off's own timer
 against the sign-off run's layout, parasitics and copies of the sequential
 libraries. The project's own constraint file, which sources the sign-off's
-procedures, is refused. In R12 the sign-off's timer on the hand-off SDC
+procedures, is refused. In R13 the sign-off's timer on the hand-off SDC
 gives all 12 figures (setup and hold, both modes, three corners) within
-0.63 ps of the sign-off run.
+0.43 ps of the sign-off run.
 
 Two points matter to a team that times the block with these files:
 
@@ -287,17 +291,18 @@ Two points matter to a team that times the block with these files:
   timer that reads the hand-off SDC.
 - The hand-off SPEF comes from the layout tool's own extraction, without
   the sign-off's via resistances. With it the layout tool reads hold within
-  2.3 ps of the sign-off and setup 3.2 to 9.8 ps lower. With the sign-off's
+  0.5 ps of the sign-off and setup 2.6 to 13.2 ps lower (R13). With the sign-off's
   own parasitics the layout tool reads hold within 0.2 ps, and setup within
   1.1 ps at SS and 4.5 to 5.9 ps lower at TT and FF in ``func``, which was
-  not traced.
+  not traced (R12).
 
 Sign-off state
 ==============
 
-Both levels are signed off in R12, the clean build of ``07589b8``: the
+Both levels are signed off in R13, the clean build of ``1b53ffc``: the
 whole sign-off of each gives SIGNOFF PASS in both modes and at every
-corner, and every check of our own passes. The release runs of both levels
-in that build pass, and that commit is release 1.0. What rests on estimates is
-listed under SRAM views, and the known weaknesses are in the design
-review.
+corner, and every check of our own passes. R13 differs from R12 only in the
+top's parasitic estimate, and no release run was made on it. Release 1.0
+is ``07589b8`` (R12), whose release runs of both levels passed. What rests
+on estimates is listed under SRAM views, and the known weaknesses are in
+the design review.

@@ -187,6 +187,26 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 23,960 synthesized, 41,909 placed; 310,837 in the whole block
      - 5,336 (cells, without macros)
+   * - R13
+     - lane
+     - whole sign-off, clean checkout of 1b53ffc, PASS
+     - +15.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,846 synthesized, 33,616 placed
+     - 4,943
+   * - R13
+     - top
+     - whole sign-off, clean checkout of 1b53ffc, PASS
+     - +26.1
+     - 0
+     - +11.0
+     - 24 edges after global routing
+     - 0
+     - 23,960 synthesized, 38,555 placed; 307,483 in the whole block
+     - 5,031 (cells, without macros)
 
 
 RTL freeze
@@ -232,3 +252,5 @@ Records
 - ``r12_closure.rst``: input hold across the levels, the hand-off check, and
   the whole and release runs of both levels from a clean checkout
   (release 1.0).
+- ``r13_layer_rc.rst``: the top's parasitic estimate corrected layer by
+  layer, and the whole runs of both levels from a clean checkout.

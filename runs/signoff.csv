@@ -21,18 +21,18 @@ skew_tracker,bench_idle_end_ns,6636.29
 skew_tracker,bench_idle_start_ns,5320.12
 skew_tracker,bench_measure_end_ns,4947.64
 skew_tracker,bench_measure_start_ns,1692.03
-skew_tracker,cell_area_um2,5336.45
+skew_tracker,cell_area_um2,5030.68
 skew_tracker,core_area_um2,105160
 skew_tracker,die_area_um2,106671
 skew_tracker,die_aspect,2.07377
 skew_tracker,excepted_endpoints,120
 skew_tracker,exceptions,11
-skew_tracker,hold_slack_ns,0.009404
+skew_tracker,hold_slack_ns,0.010962
 skew_tracker,max_delays_ns,0.6757
 skew_tracker,multicycles,7
 skew_tracker,period_ns,0.6757
-skew_tracker,power_mw,183.89
-skew_tracker,setup_slack_ns,0.054914
+skew_tracker,power_mw,183.842
+skew_tracker,setup_slack_ns,0.026147
 skew_tracker,synth_cells,23960
 skew_tracker,timed_endpoints,37206
-skew_tracker,wire_length_um,519270
+skew_tracker,wire_length_um,512625

@@ -196,6 +196,7 @@ $(LANE_LEF): $(LANE_VIEW_DB) flow/common/write_views.tcl
 
 include flow/common/equivalence.mk
 include flow/common/handoff.mk
+include eco/eco.mk
 
 views: $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_fast) $(LANE_LIB_typical)
 

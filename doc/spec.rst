@@ -26,19 +26,105 @@ Levels
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells as placed (R13)
+     - synthesized
    * - partition
      - ``skew_lane``
      - ``u_lane0`` to ``u_lane7``
-     - about 30,000
+     - 33,616
+     - 30,846
    * - top
      - ``skew_tracker``
      - one
-     - about 28,000, plus 14 SRAMs
+     - 38,555, plus 14 SRAMs
+     - 23,960
 
 Lanes 0 to 3 serve carrier A (X-I, X-Q, Y-I, Y-Q), lanes 4 to 7 carrier B in
 the same order. ``skew_lane`` is hardened once and placed eight times. Its
 parameter ``BUTTERFLIES`` (1 to 4) sets the number of butterfly units.
+
+The sizes are those of the routed databases of run R13. We count standard
+cells without tap, filler and decap cells.
+The whole block holds 8 x 33,616 + 38,555 = 307,483 cells as placed. The
+first estimate was about 268,000 (30,000 a lane and 28,000 at the top), so
+the block came out 39,483 cells (15%) larger.
+
+The top grows by 14,595 cells, or 61%, from synthesis to the routed
+database, against 9% for the lane. We counted the added cells on the routed
+R13 database by instance name and master, and compared them with the
+synthesized netlist. The classes below add up to the growth exactly, and no
+cell is left over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instance names
+     - cells
+     - where added
+   * - hold buffers
+     - ``hold*``
+     - 4,883
+     - 1,658 after the clock tree, 3,122 after global routing, 103 in the ECO
+   * - buffers for slew, load and wire length
+     - ``load_slew*``, ``max_length*``
+     - 4,327
+     - 290 in placement, 4,037 after global routing
+   * - buffers of timing-driven global placement
+     - ``rebuffer*``
+     - 2,754
+     - 2,981 in placement, of which setup repair took out 227
+   * - port buffers
+     - ``input*``, ``output*``, ``port_buffer*``
+     - 1,744
+     - 1,706 by the flow's port buffering, 38 put back after global placement
+   * - tie cells
+     - ``TIEHI``, ``TIELO`` masters
+     - 558
+     - 560 in the floorplan, one for each tied pin, in place of the netlist's 2
+   * - clock tree buffers behind the top's own gates
+     - ``clkbuf_*`` (numbered)
+     - 249
+     - clock tree
+   * - root trunk
+     - ``clock_root``, ``clock_trunk_*``, ``clock_site_*``
+     - 19
+     - clock tree
+   * - lockup latch branches
+     - ``*_latches``
+     - 16
+     - clock tree
+   * - SRAM clock buffers
+     - ``clkbuf_u_*_u_macro_*``
+     - 14
+     - clock tree
+   * - clock pads
+     - ``clock_pad*``
+     - 108
+     - clock tree balance
+   * - scan lockup latches
+     - ``scan_lockup_*``
+     - 62
+     - placement, 32 after the lane segments and 30 at clock changes
+   * - logic rebuilt by setup repair
+     - ``remap*``
+     - -107
+     - after the clock tree, 658 cells in place of 765 synthesized ones
+   * - synthesized buffers taken out
+     -
+     - -32
+     - global placement
+   * - growth
+     -
+     - 14,595
+     -
+
+Buffering is nearly all of the growth. Hold buffers and the repair of slew,
+load and wire length make up 9,210 cells, 63% of it. Only 782 of the 4,327
+repair buffers and 287 of the hold buffers sit on a net that reaches a lane
+pin, and we have not traced why the repair after global routing added 4,037
+buffers. Of the tie cells, 512 hold the write masks of the eight accumulator
+SRAMs high. The clock structure adds 406 cells, including 108 pads.
 
 Clocks and modes
 ================
@@ -328,7 +414,7 @@ The CORDIC takes the tone sum (x0, y0) = (sum of tone_re, sum of tone_im) in
    tone_phase = ph mod 65536
 
 T[i] = round(65536 * atan(2^-i) / (2 pi)), so T[0] = 8192. A phase of 65,536
-is one turn. The tone is present when max(|x0|, |y0|) >>> 18 is at least
+is one turn. The tone is present when ``max(|x0|, |y0|) >>> 18`` is at least
 ``cfg_tone_threshold``. A tone sum of zero gives the phase 0x4706, the sum of
 the table. Phase and presence go to ``clk_quarter`` and leave on
 the ``tone_`` port with a one-cycle ``tone_valid``.
@@ -351,7 +437,7 @@ errors that sum to zero, the sum of a carrier's I is constant and its sum of P
 changes only by that sum, so the carrier's common delay cannot drift.
 
 The lane is locked after an update in which the tone was present and
-|e| <= ``cfg_lock_threshold``. With every update the lane drives
+``|e| <= cfg_lock_threshold``. With every update the lane drives
 ``state_saved = {I', P'}`` and ``state_locked``. On ``state_load`` it sets
 {I, P} to ``state_load_value`` and pulses ``interp_valid``; a load that comes
 in the same cycle as an error wins, and the error is dropped. Reset clears I

@@ -54,7 +54,7 @@
       "build/skew_tracker_eco/src/tb/skew_tracker_tb.sv"
     ],
     "inc": [
-      "build/skew_tracker_eco/src/tb"
+      "build/skew_tracker_eco/src"
     ],
     "data": [
       "tests/cases"

@@ -325,6 +325,81 @@ Where requests meet
      - held by the top and delivered in the first ``clk_quarter`` cycle after
        the lane's clocks start again
 
+Accesses at a reset
+===================
+
+An access passes through four steps. It is held in the port from its address
+handshake, and for a write its data handshake, until the port starts it. It
+then executes in the register file, where a register is read or written and a
+memory access is refused or sent to its unit. A memory access then waits for the
+unit to acknowledge it. Last, its response is pending in the port until the
+master takes it.
+
+A reset can meet an access in any of these steps, and the outcome follows
+three rules:
+
+- a write answered OKAY has landed
+- a write answered SLVERR has had no effect
+- a read answered SLVERR returns 0
+
+``rst_n`` reaches the register file and the units at once when it asserts, and
+at the second ``clk_half`` edge after it is released (the plan, Resets). A
+datapath access below is one to a ``LANE_*`` register, to ``LANE_STATUS`` or to
+a memory window. The other registers do not see ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``rst_n`` alone
+     - ``s_axi_aresetn`` alone
+     - both
+   * - held in the port
+     - The access stays in the port and is judged when it executes.
+     - Dropped with no effect.
+     - Dropped with no effect.
+   * - executing
+     - A datapath access is answered SLVERR and never reaches its unit. Other
+       registers are served as usual.
+     - A register write is lost, because the register file takes its reset
+       values. A tap-set write of half 1 is sent to its lookup at the reset
+       edge if no other firmware request is out, and then lands. Any other
+       access is dropped. A held half 0 is cleared to 0.
+     - Dropped with no effect, apart from the cleared half 0.
+   * - waiting for the unit
+     - A tap-set write that its lookup acknowledged before the reset was written
+       at that edge, and is answered OKAY. Every other access is answered
+       SLVERR. The lookup issues no SRAM access in reset, so a write among these
+       has not reached the SRAM.
+     - The request stays with the unit until it is acknowledged, so a tap-set
+       write lands. No response is given.
+     - No response is given. A tap-set write has landed if its lookup wrote it
+       before the reset, and otherwise never will.
+   * - response pending
+     - The response stands, because ``rst_n`` clears neither the port nor the
+       SRAMs.
+     - The response is withdrawn. A tap-set write has landed exactly when the
+       response was OKAY.
+     - As for ``s_axi_aresetn`` alone.
+
+Where no response is given, firmware cannot tell whether a tap-set write
+landed, and should read the entry back or write it again. The entry then holds
+the old word or the new one. It never holds a mix of the two, because the
+lookup writes the whole 64-bit word at one edge from request fields that were
+loaded together. Note that the cleared half 0 is also what a later write of
+half 1 alone will use (Memory windows).
+
+Release 1.0 (commit 07589b8) broke the second rule for a tap-set write. Its
+lookup could still write the SRAM in the ``clk_half`` cycle in which ``rst_n``
+asserted, and acknowledged a write one cycle after writing it, while the
+register file answered SLVERR to every access that was waiting at the reset. A
+tap-set write that ``rst_n`` met in the three ``clk_half`` cycles from its
+request reaching the lookup to its response was therefore written and yet
+answered SLVERR. Release 1.1 removes this. The lookup issues no firmware access
+in reset and acknowledges a write at the edge that writes it, and the register
+file answers OKAY to a write acknowledged before the reset. A tap-set write is
+answered one ``clk_half`` cycle sooner as a result.
+
 Lane ports
 ==========
 

@@ -221,37 +221,58 @@ readme-picture: $(TOP)/final.odb flow/common/picture.tcl flow/common/picture_dra
 # CI
 ci-flow: place-lane views place-top final-top pictures
 
-# Whole sign-off of both levels and our own checks, outside CI. Each step
-# leaves its log and exit status in build/signoff, so every step runs even
-# after another fails, and the last step reports them all. The lane runs
-# before the top, whose run needs its verdict, and the top waits for the
-# gate-level power and latency runs, since together they would not fit in
-# memory. SIGNOFF_FLAGS passes --record or --release to both levels' runs,
-# never both: a release run compares its figures with a recorded run's.
-# make -j3 signoff runs the independent steps side by side.
+# Whole sign-off of both levels, the ECO and our own checks, outside CI. Each
+# step leaves its log and exit status in build/signoff, so every step runs
+# even after another fails, and the last step reports them all. The lane runs
+# before the top and the ECO, whose runs need its verdict. A sign-off run and
+# the gate-level power and latency runs would not fit in memory together, so
+# the gate-level runs of the top and then of the ECO run beside the lane's
+# sign-off, and the top's and the ECO's sign-off runs follow them. The hand-off is made from the
+# ECO, so handoff-check waits for the ECO's sign-off. SIGNOFF_FLAGS passes
+# --record or --release to every sign-off run, never both: a release run
+# compares its figures with a recorded run's. make -j3 signoff runs the
+# independent steps side by side.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := handoff pin-table clock-report flat-timing placement-legal feed-points checks-function
+OWN_CHECKS := clock-report flat-timing placement-legal feed-points checks-function
 GATE_RUNS := idle-power loop-latency
+ECO_OWN_CHECKS := handoff pin-table $(addsuffix -eco,$(OWN_CHECKS))
+ECO_GATE_RUNS := $(addsuffix -eco,$(GATE_RUNS))
+SIGNOFF_STEPS := $(OWN_CHECKS) $(GATE_RUNS) skew_lane skew_tracker $(ECO_OWN_CHECKS) $(ECO_GATE_RUNS) \
+  skew_tracker_eco handoff-check
 
 # $(call logged,NAME,COMMAND)
 logged = mkdir -p $(SIGNOFF_OUT) && { $(2); } > $(SIGNOFF_OUT)/$(1).log 2>&1; \
   echo $$? > $(SIGNOFF_OUT)/$(1).status; echo "$(1): exit $$(cat $(SIGNOFF_OUT)/$(1).status)"
+# $(call logged_checks,CHECKS)
+logged_checks = $(foreach check,$(1),$(call logged,$(check),$(MAKE) --no-print-directory $(check));)
 
-.PHONY: own-checks gate-runs signoff-lane signoff-top
-own-checks: all
-	@$(foreach check,$(OWN_CHECKS),$(call logged,$(check),$(MAKE) --no-print-directory $(check));)
-gate-runs: all
-	@$(foreach check,$(GATE_RUNS),$(call logged,$(check),$(MAKE) --no-print-directory $(check));)
-signoff-lane: all
+# The top's synthesis takes the lane's timing view only when the view exists
+# as make starts. The levels are built in two passes, so that in a clean
+# build the top is synthesized with the view here, and not again inside a
+# step while another step reads it.
+.PHONY: signoff-build own-checks gate-runs eco-gate-runs signoff-lane signoff-top signoff-eco
+signoff-build:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory all $(ECO)/final.odb
+own-checks: signoff-build
+	@$(call logged_checks,$(OWN_CHECKS) $(ECO_OWN_CHECKS))
+gate-runs: signoff-build
+	@$(call logged_checks,$(GATE_RUNS))
+signoff-lane: signoff-build
 	@$(call logged,skew_lane,signoff run signoff/skew_lane.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/skew_lane)
-signoff-top: signoff-lane gate-runs
+eco-gate-runs: gate-runs
+	@$(call logged_checks,$(ECO_GATE_RUNS))
+signoff-top: signoff-lane eco-gate-runs
 	@$(call logged,skew_tracker,signoff run signoff/skew_tracker.toml -j 4 $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/skew_tracker)
-signoff: own-checks signoff-top
+signoff-eco: signoff-top
+	@$(call logged,skew_tracker_eco,signoff run signoff/skew_tracker_eco.toml -j 4 $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/skew_tracker_eco)
+signoff: own-checks signoff-eco
 	@$(call logged,handoff-check,$(MAKE) --no-print-directory handoff-check)
-	@grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/skew_lane.log $(SIGNOFF_OUT)/skew_tracker.log
-	@failed=0; for step in $(OWN_CHECKS) $(GATE_RUNS) skew_lane skew_tracker handoff-check; do \
+	@grep -h -s '^SIGNOFF ' $(foreach level,skew_lane skew_tracker skew_tracker_eco,$(SIGNOFF_OUT)/$(level).log) || true
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  status=$$(cat $(SIGNOFF_OUT)/$$step.status 2>/dev/null || echo missing); \
 	  echo "$$step: $$status"; [ "$$status" = 0 ] || failed=1; done; exit $$failed
 

@@ -3,6 +3,35 @@ CHECKS_WORK := $(CHECKS)/function
 CHECK_SEED ?= 1
 CELL_MODELS = $(filter-out %/dff.v %/empty.v,$(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 
+# CHECKED DESIGN
+# The top's folder, which holds its final database and scan chains, with the
+# RTL, models and bench that it was built from. The lane is the same for the
+# top and the ECO.
+CHECK_TOP ?= build/skew_tracker
+CHECK_RTL_LIST ?= rtl/files.f
+CHECK_MODELS ?= rtl/models.f
+CHECK_BENCH ?= tb
+
+# ECO CHECKS
+# Each check has a twin that runs it on the ECO's database and patched
+# sources, with its results in build/checks_eco. ECO_CHECK_TOP and
+# ECO_CHECK_SOURCES can point the twins at another database and at a folder
+# laid out like the ECO's sources (files.f, models.f and tb).
+ECO_CHECK_TOP ?= build/skew_tracker_eco
+ECO_CHECK_SOURCES ?= $(ECO_CHECK_TOP)/src
+ECO_CHECKS ?= build/checks_eco
+ECO_CHECK_SETTINGS = CHECK_TOP=$(ECO_CHECK_TOP) CHECK_RTL_LIST=$(ECO_CHECK_SOURCES)/files.f \
+  CHECK_MODELS=$(ECO_CHECK_SOURCES)/models.f CHECK_BENCH=$(ECO_CHECK_SOURCES)/tb CHECKS=$(ECO_CHECKS) \
+  FEED_POINTS_CONFIG=signoff/skew_tracker_eco.toml
+ECO_CHECK_TARGETS := $(addsuffix -eco,four-state scan-shift slvt-share checks-function clock-report \
+  flat-timing placement-legal feed-points idle-power loop-latency)
+
+.PHONY: eco-checks $(ECO_CHECK_TARGETS)
+eco-checks: checks-function-eco clock-report-eco flat-timing-eco placement-legal-eco feed-points-eco \
+  idle-power-eco loop-latency-eco
+$(ECO_CHECK_TARGETS): %-eco:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
+
 .PHONY: checks-function four-state scan-shift slvt-share
 checks-function: four-state scan-shift slvt-share
 
@@ -10,8 +39,8 @@ checks-function: four-state scan-shift slvt-share
 # A run without the reset must fail, or the check could pass anything.
 four-state:
 	@mkdir -p $(CHECKS_WORK)
-	cat rtl/files.f rtl/models.f > $(CHECKS_WORK)/four_state.f
-	echo tb/four_state_tb.sv >> $(CHECKS_WORK)/four_state.f
+	cat $(CHECK_RTL_LIST) $(CHECK_MODELS) > $(CHECKS_WORK)/four_state.f
+	echo $(CHECK_BENCH)/four_state_tb.sv >> $(CHECKS_WORK)/four_state.f
 	$(call simulate,$(CHECKS_WORK)/four_state.f,four_state_tb,$(CHECK_SEED)) $(SIM_CHECK_OPTIONS) \
 	  $(call sim_libraries,$(CELL_MODELS)) > $(CHECKS)/four_state.log 2>&1 \
 	  || { tail -20 $(CHECKS)/four_state.log; exit 1; }
@@ -25,9 +54,9 @@ four-state:
 # The kit's cell models are RVT only, so each routed netlist is copied with
 # its LVT and SLVT cells renamed to their RVT twins, which behave the same.
 LANE_NETLIST := build/skew_lane/final.v
-TOP_NETLIST := build/skew_tracker/final.v
+TOP_NETLIST := $(CHECK_TOP)/final.v
 LANE_CHAINS := build/skew_lane/scan_chains.txt
-TOP_CHAINS := build/skew_tracker/scan_chains.txt
+TOP_CHAINS := $(CHECK_TOP)/scan_chains.txt
 
 scan-shift:
 	@for file in $(LANE_NETLIST) $(TOP_NETLIST) $(LANE_CHAINS) $(TOP_CHAINS); do \
@@ -35,8 +64,8 @@ scan-shift:
 	@mkdir -p $(CHECKS_WORK)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(LANE_NETLIST) > $(CHECKS_WORK)/skew_lane_final.v
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(TOP_NETLIST) > $(CHECKS_WORK)/skew_tracker_final.v
-	echo $(CHECKS_WORK)/skew_lane_final.v tb/scan_shift_tb.sv | tr ' ' '\n' > $(CHECKS_WORK)/scan_lane.f
-	{ echo $(CHECKS_WORK)/skew_tracker_final.v; cat $(CHECKS_WORK)/scan_lane.f rtl/models.f; } \
+	echo $(CHECKS_WORK)/skew_lane_final.v $(CHECK_BENCH)/scan_shift_tb.sv | tr ' ' '\n' > $(CHECKS_WORK)/scan_lane.f
+	{ echo $(CHECKS_WORK)/skew_tracker_final.v; cat $(CHECKS_WORK)/scan_lane.f $(CHECK_MODELS); } \
 	  > $(CHECKS_WORK)/scan_top.f
 
 	$(call simulate,$(CHECKS_WORK)/scan_lane.f,scan_shift_tb,$(CHECK_SEED)) $(SIM_CHECK_OPTIONS) \
@@ -58,8 +87,14 @@ scan-shift:
 	@grep -m1 '^chain 0' $(CHECKS)/scan_shift_wrong_length.log
 
 # SLVT SHARE
+# The script reads the folders skew_lane and skew_tracker under one folder,
+# which links to the lane and to the checked top.
+SLVT_LEVELS := $(CHECKS_WORK)/levels
+
 slvt-share:
-	@mkdir -p $(CHECKS)
-	scripts/slvt_share.py --build build --report $(CHECKS)/slvt_share.txt
-	if scripts/slvt_share.py --build build --limit 1 > $(CHECKS)/slvt_share_limit_1.txt; then \
+	@mkdir -p $(SLVT_LEVELS)
+	ln -sfn $(abspath build/skew_lane) $(SLVT_LEVELS)/skew_lane
+	ln -sfn $(abspath $(CHECK_TOP)) $(SLVT_LEVELS)/skew_tracker
+	scripts/slvt_share.py --build $(SLVT_LEVELS) --report $(CHECKS)/slvt_share.txt
+	if scripts/slvt_share.py --build $(SLVT_LEVELS) --limit 1 > $(CHECKS)/slvt_share_limit_1.txt; then \
 	  echo "slvt-share: a limit of 1% passed"; exit 1; fi

@@ -2,19 +2,22 @@
 # Both simulate the workload on the routed netlists as they stand and never
 # rebuild them, so run make final-lane final-top first.
 
-POWER_WORK ?= build/checks/power
-LATENCY_WORK ?= build/checks/loop_latency
+POWER_WORK ?= $(CHECKS)/power
+LATENCY_WORK ?= $(CHECKS)/loop_latency
 POWER_SEED ?= 1
 POWER_TIMEOUT ?= 3600
 
 POWER_LANE_NETLIST ?= build/skew_lane/final.v
-POWER_TOP_NETLIST ?= build/skew_tracker/final.v
+POWER_TOP_NETLIST ?= $(CHECK_TOP)/final.v
 POWER_LANE_SPEF ?= build/skew_lane/orfs/results/asap7/skew_lane/base/6_final.spef
-POWER_TOP_SPEF ?= build/skew_tracker/final.spef
+POWER_TOP_SPEF ?= $(CHECK_TOP)/final.spef
 POWER_NETLISTS = $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST)
 
 # The cell models are RVT only, so the simulated copies have their LVT and
 # SLVT cells renamed to the RVT twins. Power is read on the netlists as routed.
+# The bench includes its headers by their path from the project's root, so
+# a copied bench would read the project's own headers. Its copy in FOLDER
+# reads the headers beside it.
 # $(call gate_netlists,FOLDER,EXTRA_BENCH_FILES)
 define gate_netlists
 	@for file in $(POWER_NETLISTS); do \
@@ -22,8 +25,9 @@ define gate_netlists
 	rm -rf $(1) && mkdir -p $(1)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(POWER_TOP_NETLIST) > $(1)/skew_tracker_final.v
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(POWER_LANE_NETLIST) > $(1)/skew_lane_final.v
-	{ echo $(1)/skew_tracker_final.v; echo $(1)/skew_lane_final.v; cat rtl/models.f; \
-	  echo tb/skew_tracker_tb.sv $(2) | tr ' ' '\n'; } > $(1)/gate.f
+	sed 's|`include "tb/|`include "$(CHECK_BENCH)/|' $(CHECK_BENCH)/skew_tracker_tb.sv > $(1)/skew_tracker_tb.sv
+	{ echo $(1)/skew_tracker_final.v; echo $(1)/skew_lane_final.v; cat $(CHECK_MODELS); \
+	  echo $(1)/skew_tracker_tb.sv $(2) | tr ' ' '\n'; } > $(1)/gate.f
 endef
 
 # $(call gate_run,FOLDER,LOG,OPTIONS)
@@ -101,7 +105,7 @@ idle-power:
 LATENCY_TESTS := loop workload
 
 loop-latency:
-	$(call gate_netlists,$(LATENCY_WORK),tb/loop_latency_probe.sv)
+	$(call gate_netlists,$(LATENCY_WORK),$(CHECK_BENCH)/loop_latency_probe.sv)
 	for test in $(LATENCY_TESTS); do \
 	  $(call gate_run,$(LATENCY_WORK),$$test.log,+test=$$test); \
 	done
@@ -117,12 +121,13 @@ loop-latency:
 # Every feed point of the top's IR run must sit on an M9 strap of its own net
 # inside the die. A copy with one point moved off the die must fail.
 .PHONY: feed-points
-FEED_POINTS_WORK ?= build/checks/feed_points
+FEED_POINTS_WORK ?= $(CHECKS)/feed_points
+FEED_POINTS_CONFIG ?= signoff/skew_tracker.toml
 
-feed-points: build/skew_tracker/final.def
-	scripts/check_feed_points.py signoff/skew_tracker.toml $<
+feed-points: $(CHECK_TOP)/final.def
+	scripts/check_feed_points.py $(FEED_POINTS_CONFIG) $<
 	mkdir -p $(FEED_POINTS_WORK)
-	sed -E '0,/\["M9", 446.08, 212.5\]/s//["M9", 482.08, 212.5]/' signoff/skew_tracker.toml \
+	sed -E '0,/\["M9", 446.08, 212.5\]/s//["M9", 482.08, 212.5]/' $(FEED_POINTS_CONFIG) \
 	  > $(FEED_POINTS_WORK)/bad_input.toml
 	if scripts/check_feed_points.py $(FEED_POINTS_WORK)/bad_input.toml $<; then \
 	  echo "feed-points: a point off the die passed"; exit 1; fi

@@ -3,12 +3,12 @@
 # make final-lane final-top first. Every input can be set on the command line,
 # for a run on copies of the databases.
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(CHECKS)
 LANE_BASE := build/skew_lane/orfs/results/asap7/skew_lane/base
 TOP_BASE := build/skew_tracker/orfs/results/asap7/skew_tracker/base
 
-FLAT_NETLISTS := build/skew_lane/final.v build/skew_tracker/final.v
-FLAT_TOP_SPEF := build/skew_tracker/final.spef
+FLAT_NETLISTS := build/skew_lane/final.v $(CHECK_TOP)/final.v
+FLAT_TOP_SPEF := $(CHECK_TOP)/final.spef
 FLAT_LANE_SPEF := $(LANE_BASE)/6_final.spef
 # One entry for each lane instance, u_lane0 first.
 FLAT_LANE_SPEFS = $(foreach lane,0 1 2 3 4 5 6 7,$(FLAT_LANE_SPEF))
@@ -95,6 +95,8 @@ flat-timing-bad-input:
 # fence over the gap in its rows. The bad input moves one lane cell onto its
 # neighbour and must fail on the overlap.
 PLACEMENT_LEVELS := skew_lane skew_tracker
+PLACEMENT_DB_skew_lane := build/skew_lane/final.odb
+PLACEMENT_DB_skew_tracker := $(CHECK_TOP)/final.odb
 
 .PHONY: placement-legal placement-legal-bad-input
 
@@ -104,7 +106,7 @@ placement-legal: placement-legal-bad-input
 	@status=0; \
 	$(foreach level,$(PLACEMENT_LEVELS),\
 	  $(call layout_script,$(level),scripts/placement_legal.tcl,$(CHECKS_DIR)/placement_$(level).log) \
-	    LAYOUT_IN=$(CURDIR)/build/$(level)/final.odb LAYOUT_OUT=$(CURDIR)/$(CHECKS_DIR)/placement_$(level).rpt \
+	    LAYOUT_IN=$(CURDIR)/$(PLACEMENT_DB_$(level)) LAYOUT_OUT=$(CURDIR)/$(CHECKS_DIR)/placement_$(level).rpt \
 	    > /dev/null || status=1; \
 	  grep -s -E '^placement .*: (PASS|FAIL),' $(CHECKS_DIR)/placement_$(level).rpt \
 	    || { echo "placement $(level): no verdict"; status=1; };) \

@@ -11,6 +11,12 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := skew_lane skew_tracker
 
+# From release 1.1 on the top is handed off from the ECO's database.
+# HANDOFF_TOP=build/skew_tracker gives the signed-off top of release 1.0.
+HANDOFF_TOP ?= build/skew_tracker_eco
+HANDOFF_FROM_skew_lane := build/skew_lane
+HANDOFF_FROM_skew_tracker := $(HANDOFF_TOP)
+
 HANDOFF_LIBS_skew_lane_slow = $(SLOW_CELL_LIBS)
 HANDOFF_LIBS_skew_lane_typical = $(TYPICAL_CELL_LIBS)
 HANDOFF_LIBS_skew_lane_fast = $(FAST_CELL_LIBS)
@@ -24,18 +30,20 @@ handoff_libs = HANDOFF_LIBS_SLOW='$(HANDOFF_LIBS_$(1)_slow)' \
 
 # $(call handoff_script,LEVEL,VIEW,LOG) then the session's own variables
 handoff_script = $(call layout_script,$(1),flow/common/write_handoff.tcl,$(HANDOFF_WORK)/$(3).log) \
-  HANDOFF_VIEW=$(2) LAYOUT_IN=$(CURDIR)/build/$(1)/final.odb $(call handoff_libs,$(1))
+  HANDOFF_VIEW=$(2) LAYOUT_IN=$(CURDIR)/$(HANDOFF_FROM_$(1))/final.odb $(call handoff_libs,$(1))
 
 # These words in a written SDC mean that it still leans on the sign-off's timing procedures.
 HANDOFF_SIGNOFF_WORDS := signoff|at_mean_arrival|mean_clock_arrival|clock_arrival|^source
 
 # VIEWS OF ONE LEVEL
+# The GDS is copied again whenever the stamp changes, so that a switch back
+# to an older database is seen.
 # $(call handoff_level,LEVEL,SDC)
 define handoff_level
-$(eval $(call content_stamp,$(HANDOFF_WORK)/$(1).stamp,build/$(1)/final.odb $(2) \
+$(eval $(call content_stamp,$(HANDOFF_WORK)/$(1).stamp,$(HANDOFF_FROM_$(1))/final.odb $(2) \
   flow/common/write_handoff.tcl flow/common/handoff.mk))
 
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF_WORK)/$(1).stamp
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -98,7 +106,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FILES_$(level)))
 # HANDOFF_SIGNOFF_DIR (which make signoff writes), and its worst setup and
 # hold slack must come within HANDOFF_TOLERANCE_PS of that run's.
 HANDOFF_CHECK := $(HANDOFF)/check
-HANDOFF_SIGNOFF_DIR ?= build/signoff/skew_tracker
+HANDOFF_SIGNOFF_DIR ?= build/signoff/$(notdir $(HANDOFF_TOP))
 HANDOFF_TOLERANCE_PS ?= 2
 HANDOFF_SIGNOFF_CORNER_slow := SS
 HANDOFF_SIGNOFF_CORNER_typical := TT
@@ -115,7 +123,7 @@ handoff_check_session = CHECK_MODE=$(strip $(3)) CHECK_CORNER=$(strip $(4)) CHEC
 HANDOFF_SIGNOFF_TIMER := openroad -no_init -no_splash -threads 4 -exit
 # $(call handoff_layout_check,LEVEL,MODE,CORNER)
 handoff_layout_check = $(call handoff_check_session,$(FLAT_TIMER),$(1),$(2),$(3),\
-  $(HANDOFF)/$(1)/$(1)_$(2).sdc,build/$(1)/final.odb,$(HANDOFF)/$(1)/$(1)_$(3).spef,$(1)_$(2)_$(3))
+  $(HANDOFF)/$(1)/$(1)_$(2).sdc,$(HANDOFF_FROM_$(1))/final.odb,$(HANDOFF)/$(1)/$(1)_$(3).spef,$(1)_$(2)_$(3))
 # The sign-off reads its own copies of the sequential libraries, in which a
 # clock gate's fall arc has no condition. With the kit's files the timer
 # passes no rising edge through a gate whose enable or test enable is held
@@ -159,12 +167,13 @@ handoff-check-bad-input: $(HANDOFF_FILES_skew_lane)
 # doc/pins.rst lists every signal pin of both levels, with the clock of each
 # from the hand-off SDC, and the script fails on a pin that breaks its edge's
 # rule.
-pin_table_level = $(1)=build/$(1)/final.def:$(HANDOFF)/$(1)/$(1)_func.sdc,$(HANDOFF)/$(1)/$(1)_shift.sdc
-PIN_TABLE_INPUTS := $(LANE)/final.def $(TOP)/final.def \
+pin_table_level = $(1)=$(HANDOFF_FROM_$(1))/final.def:$(HANDOFF)/$(1)/$(1)_func.sdc,$(HANDOFF)/$(1)/$(1)_shift.sdc
+PIN_TABLE_OUT ?= doc/pins.rst
+PIN_TABLE_INPUTS := $(HANDOFF_FROM_skew_lane)/final.def $(HANDOFF_FROM_skew_tracker)/final.def \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
 
 pin-table: pin-table-bad-input $(PIN_TABLE_INPUTS) scripts/pin_table.py
-	python3 scripts/pin_table.py --out doc/pins.rst \
+	python3 scripts/pin_table.py --out $(PIN_TABLE_OUT) \
 	  $(call pin_table_level,skew_lane) $(call pin_table_level,skew_tracker)
 
 # A copy of the top's DEF with tapset_valid[0] moved down to the south edge
@@ -174,7 +183,7 @@ pin-table-bad-input: $(PIN_TABLE_INPUTS) scripts/pin_table.py
 	@mkdir -p $(HANDOFF_WORK)
 	awk '$$1 == "-" && $$2 == "tapset_valid[0]" { moving = 1 } \
 	  moving && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") { $$5 = 42; moving = 0 } { print }' \
-	  $(TOP)/final.def > $(PIN_TABLE_BAD_DEF)
+	  $(HANDOFF_TOP)/final.def > $(PIN_TABLE_BAD_DEF)
 	@if python3 scripts/pin_table.py --out $(HANDOFF_WORK)/bad_input_pins.rst \
 	    skew_tracker=$(PIN_TABLE_BAD_DEF):$(HANDOFF)/skew_tracker/skew_tracker_func.sdc \
 	    2> $(HANDOFF_WORK)/bad_input_pins.log; then \

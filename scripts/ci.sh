@@ -4,10 +4,7 @@ cd "$(dirname "$0")/.."
 
 OUT=build/ci
 mkdir -p "$OUT"
-passed=0
-failed=0
-open=0
-failures=()
+rm -f "$OUT"/*.result "$OUT"/*.partial
 
 # A check of our own whose miss stands in signoff/pending under its own name
 # is open, not failed, as long as it ran to its own verdict lines (those of
@@ -16,24 +13,28 @@ listed() {
     awk -v key="$1" '$1 == key { found = 1 } END { exit !found }' signoff/pending
 }
 
+# Steps run in groups side by side, so each one writes its lines to
+# build/ci/NAME.result and the summary prints them in a fixed order.
 step() {
     local name=$1
     shift
     local log="$OUT/$name.log"
     local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    elif listed "$name" && grep -v '^bad_input' "$log" | grep -q ': FAIL, '; then
-        open=$((open + 1))
-        echo "OPEN $name ($((SECONDS - start)) s), listed in signoff/pending:"
-        grep -v '^bad_input' "$log" | grep ': FAIL, ' | sed 's/^/    /'
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -15 "$log" | sed 's/^/    /'
-    fi
+    {
+        if "$@" > "$log" 2>&1; then
+            echo "PASS $name ($((SECONDS - start)) s)"
+        elif listed "$name" && grep -v '^bad_input' "$log" | grep -q ': FAIL, '; then
+            echo "OPEN $name ($((SECONDS - start)) s), listed in signoff/pending:"
+            grep -v '^bad_input' "$log" | grep ': FAIL, ' | sed 's/^/    /'
+        else
+            echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+            tail -15 "$log" | sed 's/^/    /'
+        fi
+        if [ "$1" = signoff ]; then
+            grep -E '^(PASS|FAIL|N/A|OPEN) ' "$log" | sed 's/^/    /'
+        fi
+    } > "$OUT/$name.partial"
+    mv "$OUT/$name.partial" "$OUT/$name.result"
 }
 
 # A step that must fail, for a check of our own fed a bad input.
@@ -45,7 +46,13 @@ signoff_step() {
     local name=$1
     shift
     step "$name" signoff run "$@" --out "$OUT/$name"
-    grep -E '^(PASS|FAIL|N/A|OPEN) ' "$OUT/$name.log" | sed 's/^/    /' || true
+}
+
+# A step of another group that this one needs, finished whatever its verdict.
+await() {
+    while [ ! -f "$OUT/$1.result" ]; do
+        sleep 5
+    done
 }
 
 lane_chain() {
@@ -53,47 +60,115 @@ lane_chain() {
         build/skew_lane/scan_chains.txt
 }
 
-# MODEL
-step model python3 model/check_model.py
-step model-bad-input must_fail python3 model/check_model.py --break split
+# GROUPS
+# Four groups share the machine's 15 cores: the top's function run (4), the
+# ECO's function run (4), the flow with the checks on its results (4), and
+# the short steps with the lane's function run and the early runs (3). The
+# flow and those checks take four threads, as in make -j3 signoff. The top's
+# mutants take about 24 minutes and set the wall time.
+# Two make runs at once could both rewrite a layout stage's content stamp,
+# and one would then rebuild that stage. Every make step that reads a layout
+# database therefore runs in the flow's group, one after another.
+function_top() {
+    signoff_step function-top signoff/skew_tracker.toml --only lock,design,bench,coverage,mutants -j 4
+}
 
-# FUNCTION
-signoff_step function-lane signoff/skew_lane.toml --only lock,design,bench,coverage,mutants -j 4
-signoff_step function-top signoff/skew_tracker.toml --only lock,design,bench,coverage,mutants -j 4
+function_eco() {
+    step eco-sources make --no-print-directory eco-sources
+    signoff_step function-eco signoff/skew_tracker_eco.toml --only lock,design,bench,coverage,mutants -j 4
+}
 
-# FLOW AT FULL SIZE
-step flow make --no-print-directory ci-flow
+flow_and_checks() {
+    local make=(make --no-print-directory NUM_CORES=4)
 
-# EARLY SIGN-OFF ON THE PLACED LEVELS
-signoff_step early-lane signoff/skew_lane.toml --early build/skew_lane/place.def
-signoff_step early-top signoff/skew_tracker.toml --early build/skew_tracker/place.def
+    # FLOW AT FULL SIZE
+    step flow "${make[@]}" ci-flow
 
-# FLOORPLAN AND SCAN TARGETS
-step floorplan-lane python3 scripts/check_floorplan.py skew_lane build/skew_lane/place.def \
-    flow/skew_lane/config.mk --scan
-step floorplan-top python3 scripts/check_floorplan.py skew_tracker build/skew_tracker/place.def \
-    flow/skew_tracker/config.mk --scan --lef build/skew_lane/skew_lane.lef --lane-chain "$(lane_chain)"
-sed -e 's/export CORE_UTILIZATION = 68/export CORE_UTILIZATION = 75/' flow/skew_lane/config.mk \
-    > "$OUT/bad_lane_config.mk"
-step floorplan-bad-input must_fail python3 scripts/check_floorplan.py skew_lane \
-    build/skew_lane/place.def "$OUT/bad_lane_config.mk" --scan
+    # ECO ON THE ROUTED TOP
+    step flow-eco "${make[@]}" final-eco
+    step equivalence-eco "${make[@]}" equivalence-eco
 
-# OWN CHECKS ON THE RTL AND THE ROUTED NETLISTS
-step four-state make --no-print-directory four-state
-step scan-shift make --no-print-directory scan-shift
-step slvt-share make --no-print-directory slvt-share
+    # EQUIVALENCE OF THE LAST NETLISTS
+    step equivalence-lane "${make[@]}" equivalence-lane
+    step equivalence-top "${make[@]}" equivalence-top
 
-# EQUIVALENCE OF THE LAST NETLISTS
-step equivalence-lane make --no-print-directory equivalence-lane
-step equivalence-top make --no-print-directory equivalence-top
+    # OWN CHECKS ON THE ROUTED LEVELS
+    # Each target runs its bad input first, which must fail.
+    step clock-report "${make[@]}" clock-report
+    step flat-timing "${make[@]}" flat-timing
+    step placement-legal "${make[@]}" placement-legal
+    step loop-latency "${make[@]}" loop-latency
+    step feed-points "${make[@]}" feed-points
+    step scan-shift "${make[@]}" scan-shift
+    step slvt-share "${make[@]}" slvt-share
+}
 
-# OWN CHECKS ON THE ROUTED LEVELS
-# Each target runs its bad input first, which must fail.
-step clock-report make --no-print-directory clock-report
-step flat-timing make --no-print-directory flat-timing
-step placement-legal make --no-print-directory placement-legal
-step loop-latency make --no-print-directory loop-latency
-step feed-points make --no-print-directory feed-points
+short_steps() {
+    # MODEL
+    step model python3 model/check_model.py
+    step model-bad-input must_fail python3 model/check_model.py --break split
+
+    # RTL
+    step four-state make --no-print-directory four-state
+    signoff_step function-lane signoff/skew_lane.toml --only lock,design,bench,coverage,mutants -j 3
+
+    # FLOORPLAN AND SCAN TARGETS
+    await flow
+    step floorplan-lane python3 scripts/check_floorplan.py skew_lane build/skew_lane/place.def \
+        flow/skew_lane/config.mk --scan
+    step floorplan-top python3 scripts/check_floorplan.py skew_tracker build/skew_tracker/place.def \
+        flow/skew_tracker/config.mk --scan --lef build/skew_lane/skew_lane.lef --lane-chain "$(lane_chain)"
+    sed -e 's/export CORE_UTILIZATION = 68/export CORE_UTILIZATION = 75/' flow/skew_lane/config.mk \
+        > "$OUT/bad_lane_config.mk"
+    step floorplan-bad-input must_fail python3 scripts/check_floorplan.py skew_lane \
+        build/skew_lane/place.def "$OUT/bad_lane_config.mk" --scan
+
+    # EARLY SIGN-OFF ON THE PLACED LEVELS
+    signoff_step early-lane signoff/skew_lane.toml --early build/skew_lane/place.def -j 3
+    signoff_step early-top signoff/skew_tracker.toml --early build/skew_tracker/place.def -j 3
+    await flow-eco
+    signoff_step early-eco signoff/skew_tracker_eco.toml --early build/skew_tracker_eco/final.def -j 3
+}
+
+# A cancelled run takes its groups down with it.
+trap 'trap - TERM; kill 0' INT TERM
+
+function_top &
+function_eco &
+flow_and_checks &
+short_steps &
+
+# SUMMARY
+order=(model model-bad-input function-lane function-top flow early-lane early-top
+    floorplan-lane floorplan-top floorplan-bad-input four-state scan-shift slvt-share
+    equivalence-lane equivalence-top clock-report flat-timing placement-legal loop-latency
+    feed-points eco-sources function-eco flow-eco equivalence-eco early-eco)
+
+passed=0
+failed=0
+open=0
+failures=()
+for name in "${order[@]}"; do
+    while [ ! -f "$OUT/$name.result" ] && [ -n "$(jobs -pr)" ]; do
+        sleep 5
+    done
+    if [ -f "$OUT/$name.result" ]; then
+        cat "$OUT/$name.result"
+        verdict=$(head -n 1 "$OUT/$name.result" | cut -d ' ' -f 1)
+    else
+        echo "FAIL $name, did not run"
+        verdict=FAIL
+    fi
+    case $verdict in
+        PASS) passed=$((passed + 1)) ;;
+        OPEN) open=$((open + 1)) ;;
+        *)
+            failed=$((failed + 1))
+            failures+=("$name")
+            ;;
+    esac
+done
+wait
 
 echo
 if [ "$failed" -gt 0 ]; then

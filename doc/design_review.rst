@@ -199,7 +199,18 @@ simulation. None changes a specified output, and each stays listed.
   output slower. Flat timing meets it by only 4.8 ps at SS in R13 (the top's
   own timing by 56.5 ps), because there the port reference is a lane
   register that shares less of the launch clock path.
-- A tap-set write taken just before ``rst_n`` asserts may be answered with
-  SLVERR and still land. The specification does not say what happens to an
-  access in flight at a reset, and the bench accepts the old or the new word,
-  never a mix.
+- Closed in release 1.1 by the tap-set write ECO (``eco/``, record R14). In
+  release 1.0 a tap-set write taken just before ``rst_n`` asserted could be
+  answered with SLVERR and still land, and the bench accepted the old or the
+  new word. The ECO's bench (``test=resets``, in each ``clk_core`` cycle of
+  the handover) now requires the old word after every SLVERR and the new one
+  after every OKAY. On the released RTL it fails with ``rst_n`` alone in
+  cycles 7 to 12 of the handover on every seed tried, and on the patched RTL
+  it passes. The interface description gives the outcome of every access
+  step at each reset.
+- ``rst_n`` asserts the synchronizers' outputs asynchronously, so a reset
+  that arrives within the setup window of a ``clk_half`` edge can reach a
+  tap-set SRAM's enable and the lookup's ``fw_ack`` on different sides of
+  that edge. Such a write could then land and still be answered SLVERR. The
+  same window applies to every register that ``rst_half_n`` resets, and the
+  bench, which asserts resets between edges, cannot show it.

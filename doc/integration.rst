@@ -99,6 +99,14 @@ asserted, and until the third ``clk_half`` edge after its release, the
 three ready outputs of the register port stay low. Neither reset alone
 changes the divided clocks. In shift the tester holds both resets high.
 
+From release 1.1 a register-port write answered OKAY has landed and one
+answered SLVERR has had no effect, also when ``rst_n`` meets a tap-set write
+on its way to the SRAM. A read answered SLVERR returns 0. When
+``s_axi_aresetn`` drops an access, no response is given and a tap-set entry
+then holds either the old or the new word, so firmware should read it back or
+write it again. The interface description gives the outcome for each step of
+an access. Release 1.0 could answer SLVERR to a tap-set write that had landed.
+
 Port budgets
 ============
 

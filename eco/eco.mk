@@ -71,3 +71,17 @@ final-eco: $(ECO)/final.odb
 equivalence-eco: $(ECO)/final.v $(LANE_LIB_slow)
 	$(call prove_equal,skew_tracker,$<,$(ECO)/equivalence,$(ECO_RTL_LIST),$(SDC_skew_tracker),\
 	  $(SLOW_CELL_LIBS),$(SRAM_LIBS) $(LANE_LIB_slow),,skew_lane,clk_core scan_clk)
+
+# THE REASON FOR THE ECO
+# The patched bench on the released RTL must fail its reset test, with a
+# tap-set write answered SLVERR that still landed.
+ECO_RELEASED := $(ECO)/released
+.PHONY: eco-released-bench
+eco-released-bench:
+	$(MAKE) --no-print-directory eco-sources ECO_SOURCES=$(ECO_RELEASED) ECO_PATCHES=eco/bench.patch
+	sed 's|`include "tb/|`include "$(ECO_RELEASED)/tb/|' $(ECO_RELEASED)/tb/skew_tracker_tb.sv > $(ECO_RELEASED)/bench.sv
+	{ cat $(ECO_RELEASED)/files.f $(ECO_RELEASED)/models.f; echo $(ECO_RELEASED)/bench.sv; } > $(ECO_RELEASED)/bench.f
+	-$(call simulate,$(ECO_RELEASED)/bench.f,skew_tracker_tb,1) $(SIM_CHECK_OPTIONS) \
+	  $(call sim_libraries,$(CELL_MODELS)) +test=resets +seed=1 > $(ECO_RELEASED)/resets.log 2>&1
+	grep -q '^BENCH FAIL' $(ECO_RELEASED)/resets.log || { echo "eco-released-bench: no bench failure"; exit 1; }
+	grep -m3 'write answered SLVERR after its address was taken' $(ECO_RELEASED)/resets.log

@@ -110,6 +110,7 @@ short_steps() {
 
     # RTL
     step four-state make --no-print-directory four-state
+    step eco-released-bench make --no-print-directory eco-released-bench
     signoff_step function-lane signoff/skew_lane.toml --only lock,design,bench,coverage,mutants -j 3
 
     # FLOORPLAN AND SCAN TARGETS
@@ -142,7 +143,7 @@ short_steps &
 order=(model model-bad-input function-lane function-top flow early-lane early-top
     floorplan-lane floorplan-top floorplan-bad-input four-state scan-shift slvt-share
     equivalence-lane equivalence-top clock-report flat-timing placement-legal loop-latency
-    feed-points eco-sources function-eco flow-eco equivalence-eco early-eco)
+    feed-points eco-released-bench eco-sources function-eco flow-eco equivalence-eco early-eco)
 
 passed=0
 failed=0

@@ -211,12 +211,12 @@ build/%.png: build/%.odb flow/common/picture.tcl flow/common/picture_draw.tcl
 pictures: $(LANE)/place.png $(TOP)/place.png $(LANE)/final.png $(TOP)/final.png
 
 # The README's picture, committed; this rule is its generator.
-readme-picture: $(TOP)/final.odb flow/common/picture.tcl flow/common/picture_draw.tcl flow/common/picture_labels.tcl
+readme-picture: $(ECO)/final.odb flow/common/picture.tcl flow/common/picture_draw.tcl flow/common/picture_labels.tcl
 	mkdir -p doc/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(wildcard $(LANE_LEF))' \
-	  PICTURE_DEF=$(TOP)/final.def PICTURE_OUT=$(CURDIR)/doc/pictures/skew_tracker.png \
+	  PICTURE_DEF=$(ECO)/final.def PICTURE_OUT=$(CURDIR)/doc/pictures/skew_tracker.png \
 	  PICTURE_PIXELS=800 PICTURE_ONLY=1 \
-	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/readme_picture.log 2>&1
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(ECO)/readme_picture.log 2>&1
 
 # CI
 ci-flow: place-lane views place-top final-top pictures

@@ -216,10 +216,14 @@ both levels with their clock trees and leaves out the 14 SRAMs. At least
    "routed levels of R08", "108.3", "12.5", "11.57%", "15%"
    "routed levels of R11", "108.88", "12.67", "11.63%", "15%"
    "routed levels of R12", "108.77", "12.56", "11.55%", "15%"
-   "routed levels of R13", "108.92", "12.71", "11.67%", "15%"
+   "routed levels of R13, as recorded", "108.92", "12.71", "11.67%", "15%"
+   "routed levels of R13, measured again", "108.723", "12.540", "11.53%", "15%"
+   "R13 lane and the ECO top of R14", "108.727", "12.539", "11.53%", "15%"
 
-The R13 figure is the hand-off figure. It comes from ``make idle-power`` on
-the clean build of ``1b53ffc`` within ``make signoff``.
+The R14 figure is the hand-off figure, from ``make idle-power-eco`` on the
+ECO's database. The R13 figure as recorded came from a netlist that a later
+step of the same ``make signoff`` rebuilt. Measured again on the signed-off
+R13 database it is the second row (R14 record).
 
 Partition abstracts
 ===================

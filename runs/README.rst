@@ -207,6 +207,16 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 23,960 synthesized, 38,555 placed; 307,483 in the whole block
      - 5,031 (cells, without macros)
+   * - R14
+     - top, tap-set write ECO
+     - ECO stage on the R13 top and whole sign-off, PASS
+     - +26.1
+     - 0
+     - +11.0
+     - incremental, no congestion markers
+     - 0
+     - 23,845 synthesized; 33 added and 20 removed, 38,568 placed
+     - 5,032 (cells, without macros)
 
 
 RTL freeze
@@ -254,3 +264,5 @@ Records
   (release 1.0).
 - ``r13_layer_rc.rst``: the top's parasitic estimate corrected layer by
   layer, and the whole runs of both levels from a clean checkout.
+- ``r14_tapset_eco.rst``: the tap-set write ECO, its failing test on the
+  released RTL, the layout stage and the ECO's whole sign-off.

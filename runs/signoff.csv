@@ -36,3 +36,23 @@ skew_tracker,setup_slack_ns,0.026147
 skew_tracker,synth_cells,23960
 skew_tracker,timed_endpoints,37206
 skew_tracker,wire_length_um,512625
+skew_tracker-eco,bench_block_half_cycles,200
+skew_tracker-eco,bench_idle_end_ns,6379.41
+skew_tracker-eco,bench_idle_start_ns,5065.94
+skew_tracker-eco,bench_measure_end_ns,4677.24
+skew_tracker-eco,bench_measure_start_ns,1421.63
+skew_tracker-eco,cell_area_um2,5031.88
+skew_tracker-eco,core_area_um2,105160
+skew_tracker-eco,die_area_um2,106671
+skew_tracker-eco,die_aspect,2.07377
+skew_tracker-eco,excepted_endpoints,120
+skew_tracker-eco,exceptions,11
+skew_tracker-eco,hold_slack_ns,0.010962
+skew_tracker-eco,max_delays_ns,0.6757
+skew_tracker-eco,multicycles,7
+skew_tracker-eco,period_ns,0.6757
+skew_tracker-eco,power_mw,183.845
+skew_tracker-eco,setup_slack_ns,0.026149
+skew_tracker-eco,synth_cells,23845
+skew_tracker-eco,timed_endpoints,37206
+skew_tracker-eco,wire_length_um,514325

@@ -186,6 +186,20 @@ of the final netlist with the resynthesized patched RTL (``equiv``) and with
 the patched RTL (``rtl``) passed, as did gate simulation of the patched bench
 (24 runs), DRC and LVS.
 
+CI
+==
+
+``scripts/ci.sh`` now runs four groups side by side: the top's function
+run, the ECO's function run, the flow with the checks on its results, and
+the short steps with the lane's function run and the early runs. The ECO
+adds its patch, the reset test on the released RTL, its bench, coverage and
+mutants, its layout stage, its equivalence and an early run. ``.ci/run`` on
+``6783ee6`` in a fresh clone, with an empty ``HOME`` and an empty build
+folder, passed 26 steps with none open or failed in 1,312 s, under the
+30-minute aim (the last such run, in series, took about 57 minutes). The
+longest steps were the ECO's function run (1,037 s, nearly all mutants), the
+top's (808 s), the flow (624 s) and the lane's function run (427 s).
+
 Not run
 =======
 

@@ -157,6 +157,48 @@ simulation. None changes a specified output, and each stays listed.
   ``bin_power`` between valids is not specified and the top samples it only
   with ``bin_valid``; and ``tone_hit`` stuck at one has no effect because
   the schedule always issues tone and square products together.
+- Three mutants of the top's run with the lanes inside also survive and
+  change no output of the block.
+
+  - ``arm_seen`` in a lane's capture unit without its reset. The register only
+    masks ``arm_request``, which the lane's ``clk_half`` reset clears. Every
+    reset lasts at least 32 ``clk_core`` cycles with the lane's gates open, so
+    ``arm_seen`` copies that 0 long before the reset ends. A probe saw it at 0
+    at all 880 releases of the lane's ``clk_core`` and ``clk_half`` resets in
+    the ``limits`` and ``resets`` runs from eight random starts.
+  - The negative limit of an accumulator's tone_re field. A bin's tone_re is
+    the power of the even samples' spectrum less that of the odd samples', so
+    with 8-bit samples it is at least -8,192 after the shift (reached at bin 0
+    with every odd sample at -128). A bank of 255 blocks then sums to at least
+    -2,088,960, short of the limit of -2,097,152, and the positive limit is out
+    of reach in the same way. The plan's bound of 32,767 a tone field is loose
+    for tone_re. The tone_im field can still saturate (up to 16,256 a block at
+    bin 32).
+  - ``last_bin`` true on every valid bin. At ``BUTTERFLIES`` = 3 the 64 bins
+    leave on consecutive cycles, so the tone sum strobe repeats on each bin.
+    Every strobe restarts the CORDIC, and the last one loads the full sum in
+    the same cycle as before. ``state_idle`` is unchanged because
+    ``bin_valid`` and ``engine_busy`` cover the block over the same cycles.
+    The lane's outputs in all twelve runs matched the unmutated lane's
+    cycle for cycle. The argument rests on consecutive bins, which the lane
+    has at ``BUTTERFLIES`` = 3 as built.
+- The ``spectrum`` run skipped a lane whose bank swapped during its reads and
+  never bounded the swap count from above, so a bank that swapped after every
+  block went unchecked. ``LANE_BANK`` was checked after ``rst_n`` only at
+  power-up, and no case put a tone product into bin 63. The run now compares
+  every lane's block count with lane 0's, reads ``LANE_BANK`` after a datapath
+  reset that meets a block in every active bank, and ends with the ``edges``
+  case, whose tone comes from bins 1 and 63. These checks catch mutants 25,
+  106 and 108 of the R13 top's run, which the old run missed.
+- The bench starts from a two-state state (zeros, all ones or random). From
+  an all-unknown start, the four-state simulator fails the register port's
+  ready check in the first three ``clk_half`` edges after the first reset.
+  As we read it, the phase counter stays unknown until its load as the joint
+  reset ends, so the root gates pass every ``clk_core`` pulse as an unknown
+  edge, and the port's reset synchronizer counts those as edges and releases
+  early. The counter in silicon runs through the reset from its power-up
+  state. The four-state check (``make four-state``) covers the unknown start
+  and checks only that no control output is unknown.
 - ``state_idle`` ignoring ``interp_valid`` needs ``interp_valid`` at an edge
   that the lane passes with ``cfg_run`` low, which a run bit written over
   the register port cannot produce.

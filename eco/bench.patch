@@ -2,7 +2,7 @@ A tap-set write answered SLVERR at a reset must leave the old word however late 
 
 --- a/tb/skew_tracker_tb_tests.svh
 +++ b/tb/skew_tracker_tb_tests.svh
-@@ -714,11 +714,13 @@
+@@ -744,11 +744,13 @@
      end
    endtask
  
@@ -19,7 +19,7 @@ A tap-set write answered SLVERR at a reset must leave the old word however late 
    int handover_dropped = 0;
  
    task automatic check_entry(int lookup, int entry, logic [63:0] old_word, logic [63:0] new_word,
-@@ -736,19 +738,31 @@
+@@ -766,19 +768,31 @@
        tap_known[lookup][entry] = 1'b0;
        return;
      end
@@ -64,7 +64,7 @@ A tap-set write answered SLVERR at a reset must leave the old word however late 
      tap_table[lookup][entry] = {high, low};
      tap_known[lookup][entry] = 1'b1;
      tap_written_half[lookup][entry] = half_count;
-@@ -808,6 +822,9 @@
+@@ -838,6 +852,9 @@
      logic [63:0] new_word;
      logic [1:0] response;
      bit aborted;
@@ -74,7 +74,7 @@ A tap-set write answered SLVERR at a reset must leave the old word however late 
      int answer;
      string what;
      lookup = random_below(4);
-@@ -819,11 +836,24 @@
+@@ -849,11 +866,24 @@
      reset_assert_in_phase(datapath, port, phase);
      fork
        reset_release(datapath, port, RESET_CYCLES);
@@ -100,7 +100,7 @@ A tap-set write answered SLVERR at a reset must leave the old word however late 
    endtask
  
    task automatic test_resets();
-@@ -899,8 +929,8 @@
+@@ -929,8 +959,8 @@
      end
      note($sformatf("%0d reads in traffic, %0d loads and %0d breaks of divider_phase", traffic_count,
                     phase_loads, phase_breaks));

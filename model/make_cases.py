@@ -114,7 +114,24 @@ def build_cases():
         rail_at_phase(rails[i], reference + round(turns * model.TURN))
         for i, turns in zip(range(1, 4), mirrored_turns)
     ] + carrier_b
+
+    cases["edges"] = [edge_tones(degrees) for degrees in EDGE_DEGREES]
     return cases
+
+
+# A tone at bin 1 and one at bin 63 give the same product in both bins. Each
+# lane's tone phase is the sum of the two tones' phases, kept away from the
+# axes so that a sum that loses either bin's real or imaginary part moves it.
+EDGE_DEGREES = [30, 40, 20, 50, 120, 135, 110, 145]
+EDGE_PEAK = 60
+
+
+def edge_tones(degrees):
+    low = math.radians(degrees) / 2
+    high = math.radians(degrees) - low
+    values = [EDGE_PEAK * (math.cos(2 * math.pi * n / 128 + low) + math.cos(2 * math.pi * 63 * n / 128 + high))
+              for n in range(128)]
+    return [model.clamp(model.round_half_away(v), -128, 127) for v in values]
 
 
 # FILES
@@ -196,6 +213,11 @@ field saturates within a bank of at most 16 blocks.
 The mirrored case is the spread case with its offsets negated. Lane 0 then
 trails its carrier's mean, and its error is about -98,000, more than 65,536
 in magnitude.
+
+The edges case holds two tones in each lane, at bins 1 and 63. Their tone
+products fall in bins 1 and 63 and nearly all of the tone sum comes from them,
+so a sum that leaves out either bin, or a part of one, moves the phase by
+thousands of LSB.
 
 {rows}
 """

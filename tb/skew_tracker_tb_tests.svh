@@ -335,6 +335,8 @@
     logic [31:0] data;
     int base_wait;
     int full_lane;
+    int blocks;
+    int first_blocks;
 
     start_run("skew", 1'b1);
     gap_percent = 10;
@@ -355,6 +357,15 @@
         if (data[15:8] < 8'(swap) || data[0] != data[8] || data[31:24] >= 3) begin
           error($sformatf("lane %0d: LANE_BANK 0x%08h after swap %0d of 3-block banks", lane, data, swap));
         end
+        // Every lane started on the same pulse, so all have taken the same
+        // blocks. The reads go in lane order and can pass one block end.
+        blocks = 3 * int'(data[15:8]) + int'(data[31:24]);
+        if (lane == 0) begin
+          first_blocks = blocks;
+        end else if (blocks < first_blocks || blocks > first_blocks + 1) begin
+          error($sformatf("lane %0d: LANE_BANK 0x%08h counts %0d blocks after lane 0's %0d", lane, data, blocks,
+                          first_blocks));
+        end
       end
       full_lane = random_below(8);
       check_bank(full_lane, 3, 64, 1'b1);
@@ -368,12 +379,23 @@
     end
     note($sformatf("longest accumulator read %0d clk_half cycles, %0d with the lanes stopped", accumulator_wait, base_wait));
 
-    // full-scale input over a whole 16-block bank
+    // full-scale input over a whole 16-block bank, after a datapath reset
+    // that meets a block in every active bank
+    for (int poll = 0; poll < 100; poll++) begin
+      register_read(lane_bank_address(0), data);
+      if (data[31:24] == 8'd1) break;
+      wait_half_cycles(10);
+    end
+    if (data[31:24] != 8'd1) error($sformatf("lane 0: LANE_BANK 0x%08h, never one block in the active bank", data));
     reset_assert(1'b1, 1'b0);
     load_all("fullscale");
     gap_percent = 0;
     register_write(BANK_BLOCKS_ADDRESS, 32'd16);
     reset_release(1'b1, 1'b0, RESET_CYCLES);
+    wait_half_cycles(4);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      read_expect(lane_bank_address(lane), 32'h0, 32'hFFFF_FFFF, OKAY, $sformatf("lane %0d: LANE_BANK after rst_n", lane));
+    end
     predict_first_round();
     wait_swaps(0, 1);
     full_lane = random_below(8);
@@ -381,6 +403,14 @@
     for (int lane = 0; lane < lane_count; lane++) begin
       if (lane != full_lane) check_bank(lane, 16, 4, 1'b1);
     end
+    check_lane_registers(8'hFF);
+
+    // tones at bins 1 and 63, where the last bin holds half of the tone sum
+    reset_assert(1'b1, 1'b0);
+    load_all("edges");
+    reset_release(1'b1, 1'b0, RESET_CYCLES);
+    predict_first_round();
+    wait_rounds(0, 2);
     check_lane_registers(8'hFF);
   endtask
 

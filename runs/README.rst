@@ -217,6 +217,36 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 23,845 synthesized; 33 added and 20 removed, 38,568 placed
      - 5,032 (cells, without macros)
+   * - R15
+     - lane
+     - release 1.1, whole sign-off from a clean checkout of 5cc9de5, PASS
+     - +15.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,846 synthesized, 33,616 placed
+     - 4,943
+   * - R15
+     - top
+     - release 1.1, whole sign-off from a clean checkout of 5cc9de5, PASS
+     - +26.1
+     - 0
+     - +11.0
+     - 24 edges after global routing
+     - 0
+     - 23,960 synthesized, 38,555 placed
+     - 5,031 (cells, without macros)
+   * - R15
+     - top, tap-set write ECO
+     - release 1.1, ECO stage and whole sign-off from the same checkout, PASS
+     - +26.1
+     - 0
+     - +11.0
+     - incremental, no congestion markers
+     - 0
+     - 23,845 synthesized; 33 added and 20 removed, 38,568 placed
+     - 5,032 (cells, without macros)
 
 
 RTL freeze
@@ -266,3 +296,5 @@ Records
   layer, and the whole runs of both levels from a clean checkout.
 - ``r14_tapset_eco.rst``: the tap-set write ECO, its failing test on the
   released RTL, the layout stage and the ECO's whole sign-off.
+- ``r15_release_1_1.rst``: release 1.1, the whole and release runs of the
+  lane, the top and the ECO from a clean checkout.

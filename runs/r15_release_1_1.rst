@@ -117,6 +117,27 @@ Times
    * - hand-off check
      - 5
 
+Bench checks after the release
+==============================
+
+Commit ``3200590`` adds three checks to the ``spectrum`` run: every lane's
+block count against lane 0's, ``LANE_BANK`` after a datapath reset that
+meets a block in every active bank, and a case whose tone lies in bins 1
+and 63. Each was seen to fail on a copy of the RTL with one of the top's
+surviving mutants (25, 106 and 108 of the R13 top's run) and to pass on the
+RTL, seeds 1 to 5. The design review gives the reasons why the other three
+survivors (13, 23 and 91) change no output. The bench's workload run is
+unchanged, so the recorded bench figures still hold.
+
+``.ci/run`` on ``3200590`` in a fresh clone, with an empty ``HOME`` and
+build folder, passed 26 steps with none open or failed in 1,725 s. The
+top's mutant check there caught 93.3% of all mutants and 95% of the control
+mutants (90% and 85% in the release run), and its survivors are 13, 23 and
+91. In that run the sign-off command's equivalence screen of the survivors
+stopped when synthesis was killed for memory (exit -9) beside the other CI
+groups, so the survivors were not tried for equivalence. The check still
+passed, and the command noted the stop.
+
 What was not run
 ================
 

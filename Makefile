@@ -196,7 +196,6 @@ $(LANE_LEF): $(LANE_VIEW_DB) flow/common/write_views.tcl
 
 include flow/common/equivalence.mk
 include flow/common/handoff.mk
-include eco/eco.mk
 
 views: $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_fast) $(LANE_LIB_typical)
 
@@ -211,35 +210,31 @@ build/%.png: build/%.odb flow/common/picture.tcl flow/common/picture_draw.tcl
 pictures: $(LANE)/place.png $(TOP)/place.png $(LANE)/final.png $(TOP)/final.png
 
 # The README's picture, committed; this rule is its generator.
-readme-picture: $(ECO)/final.odb flow/common/picture.tcl flow/common/picture_draw.tcl flow/common/picture_labels.tcl
+readme-picture: $(TOP)/final.odb flow/common/picture.tcl flow/common/picture_draw.tcl flow/common/picture_labels.tcl
 	mkdir -p doc/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(wildcard $(LANE_LEF))' \
-	  PICTURE_DEF=$(ECO)/final.def PICTURE_OUT=$(CURDIR)/doc/pictures/skew_tracker.png \
+	  PICTURE_DEF=$(TOP)/final.def PICTURE_OUT=$(CURDIR)/doc/pictures/skew_tracker.png \
 	  PICTURE_PIXELS=800 PICTURE_ONLY=1 \
-	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(ECO)/readme_picture.log 2>&1
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/readme_picture.log 2>&1
 
 # CI
 ci-flow: place-lane views place-top final-top pictures
 
-# Whole sign-off of both levels, the ECO and our own checks, outside CI. Each
-# step leaves its log and exit status in build/signoff, so every step runs
-# even after another fails, and the last step reports them all. The lane runs
-# before the top and the ECO, whose runs need its verdict. A sign-off run and
-# the gate-level power and latency runs would not fit in memory together, so
-# the gate-level runs of the top and then of the ECO run beside the lane's
-# sign-off, and the top's and the ECO's sign-off runs follow them. The hand-off is made from the
-# ECO, so handoff-check waits for the ECO's sign-off. SIGNOFF_FLAGS passes
-# --record or --release to every sign-off run, never both: a release run
-# compares its figures with a recorded run's. make -j3 signoff runs the
-# independent steps side by side.
+# Whole sign-off of both levels and our own checks, outside CI. Each step
+# leaves its log and exit status in build/signoff, so every step runs even
+# after another fails, and the last step reports them all. The lane runs
+# before the top, whose run needs its verdict. A sign-off run and the
+# gate-level power and latency runs would not fit in memory together, so the
+# gate-level runs of the top run beside the lane's sign-off, and the top's
+# sign-off follows them. The hand-off check reads the top's hand-off views
+# and waits for its sign-off. SIGNOFF_FLAGS passes --record or --release to
+# every sign-off run, never both: a release run compares its figures with a
+# recorded run's. make -j3 signoff runs the independent steps side by side.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := clock-report flat-timing placement-legal feed-points checks-function
+OWN_CHECKS := clock-report flat-timing placement-legal feed-points checks-function handoff pin-table
 GATE_RUNS := idle-power loop-latency
-ECO_OWN_CHECKS := handoff pin-table $(addsuffix -eco,$(OWN_CHECKS))
-ECO_GATE_RUNS := $(addsuffix -eco,$(GATE_RUNS))
-SIGNOFF_STEPS := $(OWN_CHECKS) $(GATE_RUNS) skew_lane skew_tracker $(ECO_OWN_CHECKS) $(ECO_GATE_RUNS) \
-  skew_tracker_eco handoff-check
+SIGNOFF_STEPS := $(OWN_CHECKS) $(GATE_RUNS) skew_lane skew_tracker handoff-check
 
 # $(call logged,NAME,COMMAND)
 logged = mkdir -p $(SIGNOFF_OUT) && { $(2); } > $(SIGNOFF_OUT)/$(1).log 2>&1; \
@@ -251,27 +246,22 @@ logged_checks = $(foreach check,$(1),$(call logged,$(check),$(MAKE) --no-print-d
 # as make starts. The levels are built in two passes, so that in a clean
 # build the top is synthesized with the view here, and not again inside a
 # step while another step reads it.
-.PHONY: signoff-build own-checks gate-runs eco-gate-runs signoff-lane signoff-top signoff-eco
+.PHONY: signoff-build own-checks gate-runs signoff-lane signoff-top
 signoff-build:
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory all $(ECO)/final.odb
+	$(MAKE) --no-print-directory all
 own-checks: signoff-build
-	@$(call logged_checks,$(OWN_CHECKS) $(ECO_OWN_CHECKS))
+	@$(call logged_checks,$(OWN_CHECKS))
 gate-runs: signoff-build
 	@$(call logged_checks,$(GATE_RUNS))
 signoff-lane: signoff-build
 	@$(call logged,skew_lane,signoff run signoff/skew_lane.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/skew_lane)
-eco-gate-runs: gate-runs
-	@$(call logged_checks,$(ECO_GATE_RUNS))
-signoff-top: signoff-lane eco-gate-runs
+signoff-top: signoff-lane gate-runs
 	@$(call logged,skew_tracker,signoff run signoff/skew_tracker.toml -j 4 $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/skew_tracker)
-signoff-eco: signoff-top
-	@$(call logged,skew_tracker_eco,signoff run signoff/skew_tracker_eco.toml -j 4 $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_OUT)/skew_tracker_eco)
-signoff: own-checks signoff-eco
+signoff: own-checks signoff-top
 	@$(call logged,handoff-check,$(MAKE) --no-print-directory handoff-check)
-	@grep -h -s '^SIGNOFF ' $(foreach level,skew_lane skew_tracker skew_tracker_eco,$(SIGNOFF_OUT)/$(level).log) || true
+	@grep -h -s '^SIGNOFF ' $(foreach level,skew_lane skew_tracker,$(SIGNOFF_OUT)/$(level).log) || true
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  status=$$(cat $(SIGNOFF_OUT)/$$step.status 2>/dev/null || echo missing); \
 	  echo "$$step: $$status"; [ "$$status" = 0 ] || failed=1; done; exit $$failed

@@ -5,32 +5,11 @@ CELL_MODELS = $(filter-out %/dff.v %/empty.v,$(wildcard $(ASAP7_DIR)/verilog/std
 
 # CHECKED DESIGN
 # The top's folder, which holds its final database and scan chains, with the
-# RTL, models and bench that it was built from. The lane is the same for the
-# top and the ECO.
+# RTL, models and bench that it was built from.
 CHECK_TOP ?= build/skew_tracker
 CHECK_RTL_LIST ?= rtl/files.f
 CHECK_MODELS ?= rtl/models.f
 CHECK_BENCH ?= tb
-
-# ECO CHECKS
-# Each check has a twin that runs it on the ECO's database and patched
-# sources, with its results in build/checks_eco. ECO_CHECK_TOP and
-# ECO_CHECK_SOURCES can point the twins at another database and at a folder
-# laid out like the ECO's sources (files.f, models.f and tb).
-ECO_CHECK_TOP ?= build/skew_tracker_eco
-ECO_CHECK_SOURCES ?= $(ECO_CHECK_TOP)/src
-ECO_CHECKS ?= build/checks_eco
-ECO_CHECK_SETTINGS = CHECK_TOP=$(ECO_CHECK_TOP) CHECK_RTL_LIST=$(ECO_CHECK_SOURCES)/files.f \
-  CHECK_MODELS=$(ECO_CHECK_SOURCES)/models.f CHECK_BENCH=$(ECO_CHECK_SOURCES)/tb CHECKS=$(ECO_CHECKS) \
-  FEED_POINTS_CONFIG=signoff/skew_tracker_eco.toml
-ECO_CHECK_TARGETS := $(addsuffix -eco,four-state scan-shift slvt-share checks-function clock-report \
-  flat-timing placement-legal feed-points idle-power loop-latency)
-
-.PHONY: eco-checks $(ECO_CHECK_TARGETS)
-eco-checks: checks-function-eco clock-report-eco flat-timing-eco placement-legal-eco feed-points-eco \
-  idle-power-eco loop-latency-eco
-$(ECO_CHECK_TARGETS): %-eco:
-	$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
 
 .PHONY: checks-function four-state scan-shift slvt-share
 checks-function: four-state scan-shift slvt-share

@@ -61,11 +61,12 @@ lane_chain() {
 }
 
 # GROUPS
-# Four groups share the machine's 15 cores: the top's function run (4), the
-# ECO's function run (4), the flow with the checks on its results (4), and
-# the short steps with the lane's function run and the early runs (3). The
-# flow and those checks take four threads, as in make -j3 signoff. The top's
-# mutants take about 24 minutes and set the wall time.
+# Three groups share the machine's 15 cores and 47 GB: the top's function run
+# (4), the flow with the checks on its results (4), and the short steps with
+# the lane's function run and the early runs (3). The flow and those checks
+# take four threads, as in make -j3 signoff. The top's mutants take about 24
+# minutes and set the wall time. A fourth group beside these ran the mutant
+# equivalence screen out of memory.
 # Two make runs at once could both rewrite a layout stage's content stamp,
 # and one would then rebuild that stage. Every make step that reads a layout
 # database therefore runs in the flow's group, one after another.
@@ -73,20 +74,11 @@ function_top() {
     signoff_step function-top signoff/skew_tracker.toml --only lock,design,bench,coverage,mutants -j 4
 }
 
-function_eco() {
-    step eco-sources make --no-print-directory eco-sources
-    signoff_step function-eco signoff/skew_tracker_eco.toml --only lock,design,bench,coverage,mutants -j 4
-}
-
 flow_and_checks() {
     local make=(make --no-print-directory NUM_CORES=4)
 
     # FLOW AT FULL SIZE
     step flow "${make[@]}" ci-flow
-
-    # ECO ON THE ROUTED TOP
-    step flow-eco "${make[@]}" final-eco
-    step equivalence-eco "${make[@]}" equivalence-eco
 
     # EQUIVALENCE OF THE LAST NETLISTS
     step equivalence-lane "${make[@]}" equivalence-lane
@@ -110,7 +102,6 @@ short_steps() {
 
     # RTL
     step four-state make --no-print-directory four-state
-    step eco-released-bench make --no-print-directory eco-released-bench
     signoff_step function-lane signoff/skew_lane.toml --only lock,design,bench,coverage,mutants -j 3
 
     # FLOORPLAN AND SCAN TARGETS
@@ -127,15 +118,12 @@ short_steps() {
     # EARLY SIGN-OFF ON THE PLACED LEVELS
     signoff_step early-lane signoff/skew_lane.toml --early build/skew_lane/place.def -j 3
     signoff_step early-top signoff/skew_tracker.toml --early build/skew_tracker/place.def -j 3
-    await flow-eco
-    signoff_step early-eco signoff/skew_tracker_eco.toml --early build/skew_tracker_eco/final.def -j 3
 }
 
 # A cancelled run takes its groups down with it.
 trap 'trap - TERM; kill 0' INT TERM
 
 function_top &
-function_eco &
 flow_and_checks &
 short_steps &
 
@@ -143,7 +131,7 @@ short_steps &
 order=(model model-bad-input function-lane function-top flow early-lane early-top
     floorplan-lane floorplan-top floorplan-bad-input four-state scan-shift slvt-share
     equivalence-lane equivalence-top clock-report flat-timing placement-legal loop-latency
-    feed-points eco-released-bench eco-sources function-eco flow-eco equivalence-eco early-eco)
+    feed-points)
 
 passed=0
 failed=0

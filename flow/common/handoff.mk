@@ -11,9 +11,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := skew_lane skew_tracker
 
-# From release 1.1 on the top is handed off from the ECO's database.
-# HANDOFF_TOP=build/skew_tracker gives the signed-off top of release 1.0.
-HANDOFF_TOP ?= build/skew_tracker_eco
+HANDOFF_TOP ?= build/skew_tracker
 HANDOFF_FROM_skew_lane := build/skew_lane
 HANDOFF_FROM_skew_tracker := $(HANDOFF_TOP)
 

@@ -345,10 +345,12 @@ always @(posedge clk_half) begin
                 end
             end
             default: begin
+                // A write that the unit acknowledged has landed, so it is
+                // answered OKAY even if the datapath reset came after it.
                 if (!rst_half_n) begin
                     access_state <= STATE_IDLE;
                     response_valid <= 1'b1;
-                    response_error <= 1'b1;
+                    response_error <= ~(unit_ack & request_write);
                     response_rdata <= 32'd0;
                 end else if (unit_ack) begin
                     access_state <= STATE_IDLE;

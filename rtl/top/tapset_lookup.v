@@ -54,7 +54,10 @@ reg fw_read_pending;
 
 wire slot_lookup = half_slot ? lookup_pending[1] : lookup_pending[0];
 wire [7:0] slot_entry = half_slot ? lookup_phase[23:16] : lookup_phase[7:0];
-wire fw_issue = fw_req & ~slot_lookup & ~fw_pending & ~fw_ack;
+// No firmware access reaches the SRAM while the datapath is in reset, and a
+// write is acknowledged at the edge that writes it, so the register file
+// can tell a write that landed from one that the reset stopped.
+wire fw_issue = fw_req & rst_half_n & ~slot_lookup & ~fw_pending & ~fw_ack;
 
 assign ram_enable = slot_lookup | fw_issue;
 assign ram_write_enable = fw_issue & fw_write;
@@ -71,7 +74,7 @@ always @(posedge clk_half) begin
     end else begin
         fw_pending <= fw_issue;
         fw_read_pending <= fw_issue & ~fw_write;
-        fw_ack <= fw_pending;
+        fw_ack <= fw_read_pending | (fw_issue & fw_write);
     end
 end
 

@@ -9,6 +9,7 @@ include tools/tools.mk
 include scripts/checks_function.mk
 include scripts/checks_timing.mk
 include scripts/checks_power.mk
+include scripts/checks_trace.mk
 
 SDC_skew_lane ?= constraints/skew_lane.sdc
 SDC_skew_tracker ?= constraints/skew_tracker.sdc

@@ -4,6 +4,9 @@
 # synth.v, and TRACE_STAGES the flow's results of the same run, so the
 # release database or a new base can be read in place:
 #   make trace-buffers TRACE_TOP=/path/to/skew_tracker
+# The hold margin comes from the level's settings. A run made with another
+# margin is traced with that one on the command line (HOLD_SLACK_MARGIN=4),
+# and the count fails where it differs from the margin in the run's logs.
 
 TRACE_TOP ?= build/skew_tracker
 TRACE_STAGES ?= $(TRACE_TOP)/orfs/results/asap7/skew_tracker/base
@@ -11,12 +14,16 @@ TRACE_DB ?= $(TRACE_TOP)/final.odb
 TRACE_SPEF ?= $(TRACE_TOP)/final.spef
 TRACE_SYNTH ?= $(TRACE_TOP)/synth.v
 TRACE_SDC ?= constraints/skew_tracker.sdc
+TRACE_LOGS ?= $(TRACE_TOP)/orfs/logs/asap7/skew_tracker/base
 TRACE_OUT ?= $(CHECKS)/trace
 TRACE_DATA = $(TRACE_OUT)/data
 
 # Names that the repair gives its buffers, by step.
 TRACE_REPAIR_NAMES := load_slew* max_length*
 TRACE_HOLD_NAMES := hold*
+
+# Kept cells that may load a repair buffer, released for its removal only.
+TRACE_HELD_NAMES := port_buffer*
 
 # Stage databases in flow order; a cell is counted at the first that holds it.
 TRACE_STAGE_DBS := 2_floorplan 3_place 4_cts 5_1_grt 6_final
@@ -27,9 +34,11 @@ TRACE_ESTIMATE_SAMPLE := 200
 
 .PHONY: trace-buffers trace-data trace-estimate trace-bad-input
 
+TRACE_COUNT = python3 scripts/trace_buffers.py --synth $(TRACE_SYNTH) --flow-logs $(TRACE_LOGS) \
+  --repair-names '$(TRACE_REPAIR_NAMES)' --hold-names '$(TRACE_HOLD_NAMES)'
+
 trace-buffers: trace-data trace-estimate trace-bad-input
-	python3 scripts/trace_buffers.py --data $(TRACE_DATA) --synth $(TRACE_SYNTH) --out $(TRACE_OUT) \
-	  --repair-names '$(TRACE_REPAIR_NAMES)' --hold-names '$(TRACE_HOLD_NAMES)' \
+	$(TRACE_COUNT) --data $(TRACE_DATA) --out $(TRACE_OUT) \
 	  --estimate $(TRACE_OUT)/estimate.rpt --database $(abspath $(TRACE_DB))
 
 trace-data:
@@ -38,7 +47,7 @@ trace-data:
 	$(call layout_script,skew_tracker,scripts/trace_buffers.tcl,$(TRACE_OUT)/trace.log) \
 	  TRACE_DB=$(abspath $(TRACE_DB)) TRACE_SPEF=$(abspath $(TRACE_SPEF)) TRACE_SDC=$(abspath $(TRACE_SDC)) \
 	  TRACE_DATA=$(abspath $(TRACE_DATA)) TRACE_REPAIR_NAMES='$(TRACE_REPAIR_NAMES)' \
-	  TRACE_HOLD_NAMES='$(TRACE_HOLD_NAMES)'
+	  TRACE_HOLD_NAMES='$(TRACE_HOLD_NAMES)' TRACE_HELD_NAMES='$(TRACE_HELD_NAMES)'
 	$(foreach corner,slow fast,\
 	  $(call layout_script,skew_tracker,scripts/trace_clock_arrivals.tcl,$(TRACE_DATA)/arrivals_$(corner).log) \
 	    TRACE_CORNER=$(corner) TRACE_DB=$(abspath $(TRACE_DB)) TRACE_SPEF=$(abspath $(TRACE_SPEF)) \
@@ -58,20 +67,57 @@ trace-estimate:
 	  ESTIMATE_MODE=func ESTIMATE_SAMPLE=$(TRACE_ESTIMATE_SAMPLE) ESTIMATE_REPORT=$(abspath $(TRACE_OUT))/estimate.rpt
 
 # BAD INPUTS
-# The count must fail on a cell list with one cell of an unknown name, and on
-# a wrong expected growth.
+# $(call trace_must_fail,COMMAND,LOG,CASE,PATTERN) passes only where COMMAND
+# fails and its log matches PATTERN.
+trace_must_fail = if $(1) > $(2) 2>&1; then echo "trace-buffers: $(3) passed"; exit 1; fi; \
+  grep -q '$(4)' $(2) || { echo "trace-buffers: $(3) did not fail as expected"; tail -20 $(2); exit 1; }
+
+# The count must fail on a cell of an unknown name, on a lone cell of a spare's
+# name, on a wrong expected growth, on a synthesized inverter gone in
+# placement with no inverter of timing-driven placement, on a hold margin that
+# is missing or differs from the run's, and on a released cell that is no port
+# buffer. The layout session must fail on a kept load of a repair buffer that
+# is not of the held names.
+TRACE_BAD = $(TRACE_OUT)/bad_input
+
+# First load of a slew buffer that is neither a port buffer nor another
+# repair buffer.
+TRACE_KEPT_LOAD = awk -F'\t' '$$7 ~ /(^| )cell,load_slew[0-9]+\/Y,out,/ { \
+  count = split($$7, pins, " "); \
+  for (i = 1; i <= count; i++) { \
+    split(pins[i], parts, ","); \
+    if (parts[1] == "cell" && parts[3] == "in" && parts[2] !~ /^(port_buffer|load_slew|max_length)/ && parts[2] !~ /[][\\]/) { \
+      sub(/\/[^\/]*$$/, "", parts[2]); print parts[2]; exit } } }' $(TRACE_DATA)/nets.tsv
 trace-bad-input: trace-data
-	@mkdir -p $(TRACE_OUT)/bad_input/data
-	@cp $(TRACE_DATA)/*.tsv $(TRACE_OUT)/bad_input/data/
-	@printf 'stray_cell_0\tBUFx2_ASAP7_75t_R\tCORE\t1.000\t1.000\n' >> $(TRACE_OUT)/bad_input/data/cells.tsv
-	@if python3 scripts/trace_buffers.py --data $(TRACE_OUT)/bad_input/data --synth $(TRACE_SYNTH) \
-	    --out $(TRACE_OUT)/bad_input --count-only > $(TRACE_OUT)/bad_input/unknown.log 2>&1; then \
-	  echo "trace-buffers: the cell of an unknown name passed"; exit 1; fi
-	@grep -q 'unclassified.*stray_cell_0' $(TRACE_OUT)/bad_input/unknown.log \
-	  || { echo "trace-buffers: the unknown cell did not fail as unclassified"; cat $(TRACE_OUT)/bad_input/unknown.log; exit 1; }
-	@if python3 scripts/trace_buffers.py --data $(TRACE_DATA) --synth $(TRACE_SYNTH) \
-	    --out $(TRACE_OUT)/bad_input --count-only --expect-growth 1 > $(TRACE_OUT)/bad_input/growth.log 2>&1; then \
-	  echo "trace-buffers: the wrong expected growth passed"; exit 1; fi
-	@grep -q 'growth .* expected 1' $(TRACE_OUT)/bad_input/growth.log \
-	  || { echo "trace-buffers: the wrong growth did not fail on its total"; cat $(TRACE_OUT)/bad_input/growth.log; exit 1; }
-	@echo "trace-buffers: both bad inputs failed"
+	@rm -rf $(TRACE_BAD)
+	@mkdir -p $(TRACE_BAD)
+	@for case in unknown spare inverter margin no_margin released; do cp -r $(TRACE_DATA) $(TRACE_BAD)/$$case; done
+	@printf 'stray_cell_0\tBUFx2_ASAP7_75t_R\tCORE\t1.000\t1.000\n' >> $(TRACE_BAD)/unknown/cells.tsv
+	@$(call trace_must_fail,$(TRACE_COUNT) --data $(TRACE_BAD)/unknown --out $(TRACE_BAD) --count-only,\
+	  $(TRACE_BAD)/unknown.log,the cell of an unknown name,unclassified.*stray_cell_0)
+	@printf 'spare_999_0\tBUFx2_ASAP7_75t_R\tCORE\t1.000\t1.000\n' >> $(TRACE_BAD)/spare/cells.tsv
+	@$(call trace_must_fail,$(TRACE_COUNT) --data $(TRACE_BAD)/spare --out $(TRACE_BAD) --count-only,\
+	  $(TRACE_BAD)/spare.log,the lone spare,spare cluster 999 )
+	@$(call trace_must_fail,$(TRACE_COUNT) --data $(TRACE_DATA) --out $(TRACE_BAD) --count-only --expect-growth 1,\
+	  $(TRACE_BAD)/growth.log,the wrong expected growth,growth .* expected 1)
+	@inverter=$$(awk -F'\t' '$$1 ~ /^_[0-9]+_$$/ && $$2 ~ /^INV/ { print $$1; exit }' $(TRACE_DATA)/cells.tsv); \
+	  sed -i "/^$$inverter\t/d; /^rebuffer[0-9]*\tINV/d" $(TRACE_BAD)/inverter/cells.tsv; \
+	  sed -i "/^$$inverter$$/d" $(TRACE_BAD)/inverter/stage_3_place.txt
+	@$(call trace_must_fail,$(TRACE_COUNT) --data $(TRACE_BAD)/inverter --out $(TRACE_BAD) --count-only,\
+	  $(TRACE_BAD)/inverter.log,the inverter gone in placement,inverters are gone in placement)
+	@sed -i 's/^hold_margin\t.*/hold_margin\t99/' $(TRACE_BAD)/margin/floorplan.tsv
+	@$(call trace_must_fail,$(TRACE_COUNT) --data $(TRACE_BAD)/margin --out $(TRACE_BAD),\
+	  $(TRACE_BAD)/margin.log,the wrong hold margin,settings give 99 ps)
+	@sed -i '/^hold_margin\t/d' $(TRACE_BAD)/no_margin/floorplan.tsv
+	@$(call trace_must_fail,$(TRACE_COUNT) --data $(TRACE_BAD)/no_margin --out $(TRACE_BAD),\
+	  $(TRACE_BAD)/no_margin.log,the missing hold margin,lacks the hold margin)
+	@printf 'u_lane0\tload_slew_0\n' >> $(TRACE_BAD)/released/released.tsv
+	@$(call trace_must_fail,$(TRACE_COUNT) --data $(TRACE_BAD)/released --out $(TRACE_BAD),\
+	  $(TRACE_BAD)/released.log,the released lane,u_lane0 was released .* no port buffer)
+	@$(call trace_must_fail,$(call layout_script,skew_tracker,scripts/trace_buffers.tcl,$(TRACE_BAD)/kept_session.log) \
+	    TRACE_DB=$(abspath $(TRACE_DB)) TRACE_SPEF=$(abspath $(TRACE_SPEF)) TRACE_SDC=$(abspath $(TRACE_SDC)) \
+	    TRACE_DATA=$(abspath $(TRACE_BAD))/kept TRACE_REPAIR_NAMES='$(TRACE_REPAIR_NAMES)' \
+	    TRACE_HOLD_NAMES='$(TRACE_HOLD_NAMES)' TRACE_HELD_NAMES='$(TRACE_HELD_NAMES)' \
+	    TRACE_EXTRA_KEPT="$$($(TRACE_KEPT_LOAD))",\
+	  $(TRACE_BAD)/kept.log,the kept load of a repair buffer,repair buffers were not removed)
+	@echo "trace-buffers: every bad input failed"

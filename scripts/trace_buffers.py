@@ -15,6 +15,7 @@ parser.add_argument("--repair-names", default="load_slew* max_length*")
 parser.add_argument("--hold-names", default="hold*")
 parser.add_argument("--estimate")
 parser.add_argument("--database", default="")
+parser.add_argument("--flow-logs", required=True)
 parser.add_argument("--count-only", action="store_true")
 parser.add_argument("--expect-growth", type=int)
 args = parser.parse_args()
@@ -92,6 +93,7 @@ CLASSES = [
     ("slew, load and length buffers", lambda name, master: matches(name, REPAIR)),
     ("buffers of timing-driven global placement", lambda name, master: name.startswith("rebuffer")),
     ("port buffers", lambda name, master: matches(name, ["input*", "output*", "port_buffer*"])),
+    ("spare cells", lambda name, master: re.fullmatch(r"spare_\d+_\d+", name)),
     ("tie cells", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
     ("SRAM clock buffers", lambda name, master: fnmatch.fnmatchcase(name, "clkbuf_u_*_u_macro_*")),
     ("clock tree buffers behind the top's own gates", lambda name, master: re.match(r"clkbuf_(leaf_)?\d", name)),
@@ -102,9 +104,11 @@ CLASSES = [
     ("logic rebuilt by setup repair", lambda name, master: name.startswith("remap")),
 ]
 REMOVED = [
-    ("tie cells", lambda master: master.startswith(("TIEHI", "TIELO"))),
-    ("synthesized buffers taken out", lambda master: master.startswith("BUF")),
-    ("logic rebuilt by setup repair", lambda master: True),
+    ("tie cells", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
+    ("synthesized buffers taken out", lambda name, master: master.startswith("BUF")),
+    ("synthesized inverters taken out in placement",
+     lambda name, master: master.startswith("INV") and name not in staged["3_place"]),
+    ("logic rebuilt by setup repair", lambda name, master: True),
 ]
 
 added = routed_cells - synth_cells
@@ -122,29 +126,55 @@ for name in sorted(added):
 if unclassified:
     fail(f"{len(unclassified)} unclassified added cells: {' '.join(unclassified[:20])}")
 
+# Every spare cluster holds one tie and the same cells as the others, so a
+# cell that takes a spare's name without belonging to a full cluster fails.
+clusters = collections.defaultdict(list)
+for name, label in class_of.items():
+    if label == "spare cells":
+        clusters[name.split("_")[1]].append(cells[name][0])
+for cluster, masters in sorted(clusters.items()):
+    ties = sum(1 for master in masters if master.startswith(("TIEHI", "TIELO")))
+    if ties != 1:
+        fail(f"spare cluster {cluster} holds {ties} tie cells, 1 expected")
+makeups = collections.Counter(tuple(sorted(masters)) for masters in clusters.values())
+if len(makeups) > 1:
+    usual = makeups.most_common(1)[0][0]
+    odd = sorted(cluster for cluster, masters in clusters.items() if tuple(sorted(masters)) != usual)
+    fail(f"spare cluster {odd[0]} differs from the other {makeups[usual]}, which hold {' '.join(usual)}")
+spares = sum(len(masters) for masters in clusters.values())
+
+staged = {}
+stage_of = {}
+for stage, label in STAGES:
+    with open(data_file(f"stage_{stage}.txt")) as handle:
+        staged[stage] = {line.strip() for line in handle}
+    for name in staged[stage]:
+        stage_of.setdefault(name, label)
+
 removed_class = {}
 for name in removed:
     for label, rule in REMOVED:
-        if rule(synthesized[name]):
+        if rule(name, synthesized[name]):
             removed_class[name] = label
             break
 if "logic rebuilt by setup repair" in removed_class.values() and not any(
         label == "logic rebuilt by setup repair" for label in class_of.values()):
     fail("logic of the netlist is gone and no rebuilt logic stands in its place")
 
-stage_of = {}
-for stage, label in STAGES:
-    path = data_file(f"stage_{stage}.txt")
-    with open(path) as handle:
-        for line in handle:
-            stage_of.setdefault(line.strip(), label)
+# Timing-driven placement rebuffers a net behind an inverting tree and takes
+# out the synthesized inverter that drove it.
+placement_inverters = [name for name, label in class_of.items()
+                       if label == "buffers of timing-driven global placement" and cells[name][0].startswith("INV")]
+if "synthesized inverters taken out in placement" in removed_class.values() and not placement_inverters:
+    fail("synthesized inverters are gone in placement and no inverter of timing-driven placement stands in their place")
 
 counts = collections.Counter(class_of.values())
 taken = collections.Counter(removed_class.values())
 by_stage = collections.defaultdict(collections.Counter)
 for name, label in class_of.items():
     by_stage[label][stage_of.get(name, "ECO")] += 1
-labels = [label for label, rule in CLASSES] + ["synthesized buffers taken out"]
+labels = [label for label, rule in CLASSES] + ["synthesized buffers taken out",
+                                               "synthesized inverters taken out in placement"]
 class_rows = []
 total = 0
 for label in labels:
@@ -157,8 +187,12 @@ resized = sum(1 for name in routed_cells & synth_cells if cells[name][0] != synt
 class_rows.append(["growth", len(added), len(removed), growth, f"{len(routed_cells)} routed less {len(synth_cells)} synthesized"])
 os.makedirs(args.out, exist_ok=True)
 write_tsv("classes.tsv", ["class", "added", "taken out", "net", "added at"], class_rows)
+write_tsv("cell_classes.tsv", ["cell", "master", "class"],
+          [[name, cells[name][0], label] for name, label in sorted(class_of.items())])
+logic_cells = len(routed_cells) - spares
 print(f"growth {growth}: {len(routed_cells)} routed cells against {len(synth_cells)} synthesized, "
-      f"classes sum to {total}, {resized} kept cells resized")
+      f"classes sum to {total}, {resized} kept cells resized, {spares} spare cells in {len(clusters)} clusters, "
+      f"{logic_cells} logic cells")
 if total != growth:
     fail(f"the classes sum to {total}, the growth is {growth}")
 if args.expect_growth is not None and growth != args.expect_growth:
@@ -182,10 +216,28 @@ with open(data_file("floorplan.tsv")) as handle:
             floorplan[fields[0]] = [float(value) for value in fields[1:]]
 if len(lanes) != 8 or not memories or "band_bottom" not in floorplan or "max_wire_length" not in floorplan:
     fail("floorplan.tsv lacks lanes, SRAMs, the band or the wire length limit")
+if "hold_margin" not in floorplan:
+    fail("floorplan.tsv lacks the hold margin")
 lane_bottom = min(box[1] for box in lanes.values())
 lane_top = max(box[3] for box in lanes.values())
 band_bottom = floorplan["band_bottom"][0]
 max_length = floorplan["max_wire_length"][0]
+hold_margin = floorplan["hold_margin"][0]
+
+# The margin comes from the level's settings, which a later run may have
+# changed, so it must match the one that the run's repair was given.
+if not os.path.isdir(args.flow_logs):
+    fail(f"missing folder {args.flow_logs}")
+logged_margins = set()
+for log in sorted(os.listdir(args.flow_logs)):
+    if log.endswith(".log"):
+        with open(os.path.join(args.flow_logs, log)) as handle:
+            logged_margins.update(float(value) for value in re.findall(r"-hold_margin\s+([-\d.]+)", handle.read()))
+if not logged_margins:
+    fail(f"no hold margin in the flow's logs under {args.flow_logs}")
+if logged_margins != {hold_margin}:
+    fail(f"the run's repair used a hold margin of {' and '.join(f'{value:g}' for value in sorted(logged_margins))} ps, "
+         f"the settings give {hold_margin:g} ps")
 
 
 def region(x, y):
@@ -313,6 +365,14 @@ with open(data_file("repair_roots.tsv")) as handle:
     for line in handle:
         buffer, root = line.rstrip("\n").split("\t")
         roots[root].append(buffer)
+
+released = collections.defaultdict(list)
+with open(data_file("released.tsv")) as handle:
+    for line in handle:
+        cell, buffer = line.rstrip("\n").split("\t")
+        if class_of.get(cell) != "port buffers":
+            fail(f"{cell} was released for the removal of {buffer} but is no port buffer")
+        released[cell].append(buffer)
 
 unbuffered = {}
 with open(data_file("unbuffered_nets.tsv")) as handle:
@@ -618,17 +678,12 @@ for row in repair_rows:
     repair_by_kind[(row[15], "on a lane pin" if "lane pin" in row[3] or row[1] == "lane pin" else "top only")] += row[4]
 tie_lines = [[kind, load, where, count] for (kind, load, where), count in tie_groups.most_common()]
 rebuffer_lines = [[place, driver, loads, count] for (place, driver, loads), count in rebuffer_groups.most_common(12)]
-cause = {
-    "hold buffers": f"hold at the fast corner with a 10 ps margin, {hold_stages.get('clock tree', 0)} after the clock tree, "
-                    f"{hold_stages.get('global route', 0)} after global routing, {hold_stages.get('ECO', 0)} in the ECO; "
-                    f"{len(groups)} groups of start, end and clocks (hold_groups.tsv)",
-    "slew, load and length buffers": ", ".join(f"{repair_buffers_by_cause[key]} for {key}"
-                                               for key in sorted(repair_buffers_by_cause, key=lambda k: -repair_buffers_by_cause[k])),
-}
 lines = [f"Added cells of {args.database or 'the routed top'}", "=" * 60, ""]
-lines += [f"The top grows by {growth} cells from {len(synth_cells)} synthesized to {len(routed_cells)} routed "
-          f"(without taps and fill). Every added and removed cell is in exactly one class below, and the classes "
-          f"sum to the growth. {resized} cells kept their name and changed master.", ""]
+lines += [f"The routed top holds {len(routed_cells)} placed cells without taps and fill. {spares} of them are spare "
+          f"cells in {len(clusters)} clusters, which leaves {logic_cells} logic cells against {len(synth_cells)} "
+          f"synthesized, a growth of {logic_cells - len(synth_cells)}. Every added and removed cell is in exactly one "
+          f"class below, and the classes sum to the growth of {growth} placed cells. {resized} cells kept their "
+          f"name and changed master.", ""]
 lines += table(["class", "added", "taken out", "net", "added at"], class_rows)
 lines += ["Slew, load and length buffers", "-" * 29, "",
           f"Each tree runs from its original driver to its original loads. The buffers were removed in the "
@@ -637,13 +692,19 @@ lines += ["Slew, load and length buffers", "-" * 29, "",
           f"({max_length:.1f} um, driver to farthest load). A net within every limit that reaches a lane pin or "
           f"runs over a lane is counted as the crosstalk cure for lanes, and one on an SRAM pin or over an SRAM as "
           f"the cure for SRAMs. The rest meet every limit without the buffers and touch no block.", ""]
+if released:
+    lines += [f"Kept port buffers that load a repair buffer were released for the removal only ({len(released)}, "
+              f"listed in data/released.tsv).", ""]
 lines += table(["limit", "nets", "buffers"], [[key, repair_causes[key], repair_buffers_by_cause[key]]
                                               for key in sorted(repair_causes, key=lambda k: -repair_buffers_by_cause[k])])
 lines += table(["limit", "loads", "buffers"], [[key[0], key[1], count] for key, count in repair_by_kind.most_common()])
 lines += table(["limit", "buffers stand in", "buffers"], [[key[0], key[1], count] for key, count in repair_places.most_common()])
 lines += ["Hold buffers", "-" * 12, "",
-          f"{len(endpoint_rows)} endpoints are reached by the {hold_total} hold buffers ({unreached} buffers reach "
-          f"no timed endpoint). Clock arrivals and slack are at the fast corner, in ps.", ""]
+          f"The {hold_total} hold buffers were added for hold at the fast corner. The flow added "
+          f"{hold_stages.get('clock tree', 0)} after the clock tree and {hold_stages.get('global route', 0)} after "
+          f"global routing with its margin of {hold_margin:g} ps, and the ECO added {hold_stages.get('ECO', 0)}. "
+          f"They reach {len(endpoint_rows)} endpoints in {len(groups)} groups of start, end and clocks "
+          f"({unreached} buffers reach no timed endpoint). Clock arrivals and slack are at the fast corner, in ps.", ""]
 lines += table(["start", "end", "launch", "capture", "endpoints", "hold buffers", "launch ps", "capture ps",
                 "capture less launch", "least slack", "buffers on path"], hold_rows[:15])
 lines += ["Tie cells", "-" * 9, ""] + table(["master", "load kind", "load", "count"], tie_lines)

@@ -49,6 +49,8 @@ set sdc_file $::env(TRACE_SDC)
 set out_dir $::env(TRACE_DATA)
 set repair_names $::env(TRACE_REPAIR_NAMES)
 set hold_names $::env(TRACE_HOLD_NAMES)
+set held_names $::env(TRACE_HELD_NAMES)
+if {![info exists ::env(HOLD_SLACK_MARGIN)]} { stop "HOLD_SLACK_MARGIN is not set" }
 
 foreach file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $database $spef_file $sdc_file \
         $::env(LAYER_PARASITICS_FILE) $::env(FASTROUTE_TCL)] {
@@ -117,6 +119,7 @@ foreach {name outline} $memories {
 
 source $::env(LAYER_PARASITICS_FILE)
 lappend lines [join [list max_wire_length [format %.3f [expr {[rsz::find_max_wire_length] * 1e6}]]] \t]
+lappend lines [join [list hold_margin $::env(HOLD_SLACK_MARGIN)] \t]
 write_lines $out_dir/floorplan.tsv $lines
 
 # ROUTED NETS
@@ -267,11 +270,45 @@ foreach inst $repair_cells {
 }
 write_lines $out_dir/repair_roots.tsv $lines
 
+# The bad input keeps one more load of its own.
+if {[info exists ::env(TRACE_EXTRA_KEPT)]} {
+    foreach name $::env(TRACE_EXTRA_KEPT) { set_dont_touch [get_cells $name] }
+}
+
+# The layout tool moves no pin of a dont_touch cell to another net, so a
+# repair buffer that drives a kept port buffer stays in. Kept cells of the
+# held names are released for this session only and kept again once the
+# buffers are out. Any other kept load still stops the trace.
+set released {}
+set lines {}
+foreach inst $repair_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            set name [plain [$cell getName]]
+            if {$cell eq $inst || ![$cell isDoNotTouch] || ![matches_any $name $held_names]} continue
+            if {![dict exists $released $name]} { dict set released $name [$cell getName] }
+            lappend lines [join [list $name [plain [$inst getName]]] \t]
+        }
+    }
+}
+write_lines $out_dir/released.tsv $lines
+if {[dict size $released]} {
+    unset_dont_touch [get_cells [dict values $released]]
+}
+
 if {[llength $repair_cells]} {
     remove_buffers [get_cells [lmap inst $repair_cells { $inst getName }]]
 }
-set left [llength [lmap inst [$block getInsts] { expr {[matches_any [plain [$inst getName]] $repair_names] ? 1 : [continue]} }]]
-if {$left} { stop "$left repair buffers were not removed" }
+if {[dict size $released]} {
+    set_dont_touch [get_cells [dict values $released]]
+}
+set left {}
+foreach inst [$block getInsts] {
+    if {[matches_any [plain [$inst getName]] $repair_names]} { lappend left [plain [$inst getName]] }
+}
+if {[llength $left]} { stop "[llength $left] repair buffers were not removed: [lrange $left 0 9]" }
 
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30
@@ -303,4 +340,4 @@ write_lines $out_dir/unbuffered_nets.tsv $lines
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $out_dir/unbuffered_violators.txt
 
-puts "trace_buffers: [llength $repair_cells] repair buffers from [dict size $roots] drivers, [dict size $endpoints] hold endpoints"
+puts "trace_buffers: [llength $repair_cells] repair buffers from [dict size $roots] drivers, [dict size $endpoints] hold endpoints, [dict size $released] kept loads released"

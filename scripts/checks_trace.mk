@@ -14,6 +14,7 @@ TRACE_DB ?= $(TRACE_TOP)/final.odb
 TRACE_SPEF ?= $(TRACE_TOP)/final.spef
 TRACE_SYNTH ?= $(TRACE_TOP)/synth.v
 TRACE_SDC ?= constraints/skew_tracker.sdc
+TRACE_DEF ?= $(TRACE_TOP)/final.def
 TRACE_LOGS ?= $(TRACE_TOP)/orfs/logs/asap7/skew_tracker/base
 TRACE_OUT ?= $(CHECKS)/trace
 TRACE_DATA = $(TRACE_OUT)/data
@@ -32,7 +33,7 @@ TRACE_STAGE_DBS := 2_floorplan 3_place 4_cts 5_1_grt 6_final
 # worst endpoints under extraction.
 TRACE_ESTIMATE_SAMPLE := 200
 
-.PHONY: trace-buffers trace-data trace-estimate trace-bad-input
+.PHONY: trace-buffers trace-data trace-estimate trace-bad-input trace-picture
 
 TRACE_COUNT = python3 scripts/trace_buffers.py --synth $(TRACE_SYNTH) --flow-logs $(TRACE_LOGS) \
   --repair-names '$(TRACE_REPAIR_NAMES)' --hold-names '$(TRACE_HOLD_NAMES)'
@@ -121,3 +122,19 @@ trace-bad-input: trace-data
 	    TRACE_EXTRA_KEPT="$$($(TRACE_KEPT_LOAD))",\
 	  $(TRACE_BAD)/kept.log,the kept load of a repair buffer,repair buffers were not removed)
 	@echo "trace-buffers: every bad input failed"
+
+# PICTURE BY CLASS
+# The added cells of each class over the routed top, drawn from the DEF. The
+# picture must fail on a class list that names a cell the layout lacks.
+TRACE_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(wildcard $(LANE_LEF))' \
+  PICTURE_DEF=$(TRACE_DEF) openroad -no_init -no_splash -exit scripts/trace_picture.tcl
+
+trace-picture: trace-buffers
+	PICTURE_CLASSES=$(TRACE_OUT)/cell_classes.tsv PICTURE_OUT=$(CURDIR)/$(TRACE_OUT)/top_classes.png \
+	  $(TRACE_PICTURE) > $(TRACE_OUT)/picture.log 2>&1 || { tail -20 $(TRACE_OUT)/picture.log; exit 1; }
+	@grep 'trace picture:' $(TRACE_OUT)/picture.log
+	@cp $(TRACE_OUT)/cell_classes.tsv $(TRACE_BAD)/cell_classes.tsv
+	@printf 'stray_cell_0\tBUFx2_ASAP7_75t_R\thold buffers\n' >> $(TRACE_BAD)/cell_classes.tsv
+	@$(call trace_must_fail,PICTURE_CLASSES=$(TRACE_BAD)/cell_classes.tsv PICTURE_OUT=$(CURDIR)/$(TRACE_BAD)/top_classes.png \
+	    $(TRACE_PICTURE),$(TRACE_BAD)/picture.log,the class list with a stray cell,stray_cell_0 of the class list is not in)
+	@echo "trace-picture: $(TRACE_OUT)/top_classes.png, and the stray cell failed"

@@ -95,11 +95,13 @@ $(eval $(call layout_stage,skew_lane,place,$(LANE_PLACE_INPUTS),do-place,3_place
 # The top's layer values are read at every stage.
 TOP_LAYER_RC := flow/skew_tracker/layer_rc.tcl
 TOP_FLOORPLAN_INPUTS := $(TOP)/synth.v $(SDC_skew_tracker) $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_fast) $(TOP_LAYER_RC) \
-  flow/common/scan_swap.tcl flow/skew_tracker/macros.tcl flow/skew_tracker/pdn.tcl
+  flow/common/scan_swap.tcl flow/skew_tracker/floorplan_post.tcl tools/layout_settings.tcl flow/skew_tracker/macros.tcl \
+  flow/skew_tracker/pdn.tcl
 $(eval $(call layout_stage,skew_tracker,floorplan,$(TOP_FLOORPLAN_INPUTS),do-1_synth do-floorplan,2_floorplan,\
   $(call import_netlist,$(TOP_RESULTS),$(TOP)/synth.v,$(SDC_skew_tracker))))
 TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(TOP_LAYER_RC) $(LANE)/scan_chains.txt flow/common/scan_stitch.tcl flow/common/pins.tcl flow/skew_tracker/pins.tcl \
-  flow/skew_tracker/global_place_post.tcl flow/skew_tracker/port_buffers.tcl flow/skew_tracker/clock_generator.tcl
+  flow/skew_tracker/global_place_post.tcl flow/skew_tracker/port_buffers.tcl flow/skew_tracker/spare_cells.tcl \
+  flow/skew_tracker/clock_generator.tcl
 $(eval $(call layout_stage,skew_tracker,place,$(TOP_PLACE_INPUTS),do-place,3_place))
 
 $(LANE)/scan_chains.txt: $(LANE)/place.odb
@@ -123,8 +125,9 @@ $(LANE)/final.gds $(LANE)/final.def: $(LANE)/final.odb ;
 # The top's flow ends at its finish stage, and the ECO stage below makes the
 # final database from it.
 $(eval $(call layout_stage,skew_tracker,cts,$(TOP)/place.odb $(TOP_LAYER_RC) flow/common/cts_pre.tcl flow/common/cts_post.tcl \
-  flow/common/cts_balance.tcl flow/common/modes.tcl $(wildcard flow/skew_tracker/cts_*.tcl),do-cts,4_cts))
-$(eval $(call layout_stage,skew_tracker,route,$(TOP)/cts.odb $(TOP_LAYER_RC) flow/common/global_route_pre.tcl flow/common/modes.tcl,do-route,5_route))
+  flow/common/cts_balance.tcl flow/common/modes.tcl $(wildcard flow/skew_tracker/cts_*.tcl) tools/layout_settings.tcl,do-cts,4_cts))
+$(eval $(call layout_stage,skew_tracker,route,$(TOP)/cts.odb $(TOP_LAYER_RC) flow/common/global_route_pre.tcl flow/common/modes.tcl \
+  flow/skew_tracker/global_route_pre.tcl tools/layout_settings.tcl,do-route,5_route))
 $(eval $(call layout_stage,skew_tracker,finish,$(TOP)/route.odb $(TOP_LAYER_RC),do-finish,6_final))
 
 cts-lane: $(LANE)/cts.odb
@@ -141,7 +144,7 @@ final-top: $(TOP)/final.odb
 # and SPEF.
 TOP_ECO_RESULTS := $(TOP)/orfs/results/asap7/skew_tracker/eco
 TOP_ECO_INPUTS := $(TOP)/finish.odb $(TOP_LAYER_RC) $(LANE)/final.gds flow/skew_tracker/eco.tcl flow/skew_tracker/port_buffers.tcl \
-  flow/skew_tracker/final_pre.tcl flow/skew_tracker/cts_sites.tcl
+  flow/skew_tracker/final_pre.tcl flow/skew_tracker/cts_sites.tcl tools/layout_settings.tcl
 $(eval $(call content_stamp,$(TOP)/stamps/final,$(TOP_ECO_INPUTS) $(FLOW_COMMON) flow/skew_tracker/config.mk))
 $(TOP)/final.odb: $(TOP)/stamps/final
 	@echo "skew_tracker: final (ECO)"

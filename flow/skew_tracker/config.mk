@@ -47,7 +47,8 @@ export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
   $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{print $$1 - $(CORE_INSET), $$2 - $(CORE_INSET)}')
 
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/skew_tracker/floorplan_post.tcl
+export LAYOUT_TOOL_SETTINGS = $(PROJECT_DIR)/tools/layout_settings.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/skew_tracker/macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
@@ -55,7 +56,12 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export PDN_TCL = $(PROJECT_DIR)/flow/skew_tracker/pdn.tcl
 
 # PLACEMENT
+# Global placement is not timing-driven. On the top its virtual repair left
+# 3,177 buffers, mostly on nets among the top's own logic in the band and
+# the gap under it, where paths had hundreds of ps of setup slack (R16).
+# Without it repair_design buffers about 1,200 nets for slew and length.
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/skew_tracker/clock_generator.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/skew_tracker/global_place_post.tcl
@@ -71,10 +77,12 @@ export SCAN_BLOCK_SUMMARY = $(LANE_DIR)/scan_chains.txt
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/skew_tracker/layer_rc.tcl
 
 # REPAIR
-# On the routed R11 top the estimate promised at most 3.4 ps more hold than
-# extraction at the fast corner on 95% of the 200 worst endpoints (9.1 ps at
-# worst), so 10 ps covers it with the ECO padding the rest on extracted wires.
-export HOLD_SLACK_MARGIN = 10
+# The hold margin covers only the estimate's error, on top of the 10 ps of
+# hold uncertainty. On the routed top of release 1.1 the global route's
+# estimate promised more hold than extraction by 1.2 ps or less at 95% of the
+# 200 worst endpoints of the fast corner (5.8 ps at worst), so 2 ps covers
+# it, and the ECO pads the few others on extracted wires.
+export HOLD_SLACK_MARGIN = 2
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/skew_tracker/cts_pre.tcl
@@ -89,6 +97,7 @@ export CLOCK_PAD_CELLS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L \
 export CLOCK_PAD_PS = 3
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/skew_tracker/global_route_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -96,9 +105,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/skew_tracker/final_pre.tcl
 
 # ECO
-# The ECO repairs on extracted wires, which sign-off reads within a few ps,
-# so it pads hold by less than the flow.
-export ECO_HOLD_MARGIN = 5
+# The ECO repairs on extracted wires, which sign-off reads within 2.3 ps of
+# hold (R12), so it pads hold by 3 ps.
+export ECO_HOLD_MARGIN = 3
 
 # In R11 the register port's inputs met hold at the fast corner by 30.5 ps in
 # the top's own sign-off and missed by 2.4 ps in flat timing, where the port

@@ -1,9 +1,12 @@
 # SRAM CLOCK PINS
 # An SRAM clock pin loads 25 fF, as much as some 50 flops, and one hung on a
 # register leaf net slowed that leaf past the clock slew limit. Each SRAM gets
-# a clock buffer of its own beside its pins instead, fed from the input of the
-# nearest leaf buffer of the tree that grew from its gate. The SRAM is then
-# clocked level with the registers around it, and no leaf carries it.
+# a clock buffer of its own beside its pins instead, fed one level above the
+# nearest leaf buffer of the tree that grew from its gate, so no leaf carries
+# it. The SRAM model asks 50 ps of hold on every input, and an SRAM fed at
+# the leaf buffers' input was clocked 46 ps after the registers that write it
+# (R15), which took 1,975 hold buffers. Fed a level higher, it is clocked
+# about with those registers.
 proc register_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -71,6 +74,10 @@ dict for {key iterms} $pin_groups {
   set feed [$nearest getNet]
   if {[regexp {^BUF} [[$leaf_cell getMaster] getName]]} {
     set feed [[$leaf_cell findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+      set feed [[[$parent getInst] findITerm A] getNet]
+    }
   }
 
   set name "clkbuf_[string map {. _} [$macro getName]]_[[[lindex $iterms 0] getMTerm] getName]"

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/common/cts_pre.tcl
+source $::env(LAYOUT_TOOL_SETTINGS)
 
 # SRAM CLOCK PINS
 # The tree builder puts SRAMs and lanes on one macro tree and clocks the

@@ -33,6 +33,7 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(LAYOUT_IN)
+source $::env(LAYOUT_TOOL_SETTINGS)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

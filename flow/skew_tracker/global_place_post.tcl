@@ -20,3 +20,4 @@ foreach bterm [unbuffered_ports] {
   lappend names [$bterm getName]
 }
 utl::info FLW 501 "[llength $names] ports got their buffer back: [lrange $names 0 4][expr {[llength $names] > 5 ? " ..." : ""}]"
+source $::env(PROJECT_DIR)/flow/skew_tracker/spare_cells.tcl

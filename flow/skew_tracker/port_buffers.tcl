@@ -25,10 +25,10 @@ proc unbuffered_ports {} {
       if {[llength $loads] == 0} {
         continue
       }
-      set buffered [expr {[llength $loads] == 1 && [regexp {^(BUF|HB)} [lindex $loads 0]]}]
+      set buffered [expr {[llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [lindex $loads 0]]}]
     } else {
       set buffered [expr {[llength $loads] == 0 && [llength $drivers] == 1
-        && [regexp {^(BUF|HB)} [lindex $drivers 0]]}]
+        && [regexp {^(BUF|HB|INV)} [lindex $drivers 0]]}]
     }
     if {!$buffered} {
       lappend found $bterm

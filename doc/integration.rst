@@ -153,6 +153,50 @@ an input against ``scan_clk``, so its tree must settle within the tester's
 budget above. In functional operation ``test_mode``, ``scan_en`` and
 ``scan_clk`` must be held low.
 
+Spare cells
+===========
+
+From release 1.2 the top carries spare cells for metal-only changes. They
+stand in 47 clusters of nine cells, 423 cells in all, on a 48 um grid over
+the top's rows. A grid point that falls on a lane or an SRAM moves along its
+row or column to the nearest free row, up to 24 um, or is dropped. In R16
+every top register lies within 31.4 um of a cluster. The lanes have no
+spare cells, because the lane was not rebuilt for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of one cluster
+     - count
+     - use
+   * - ``DFFHQNx1``
+     - 2
+     - flip-flop, no scan
+   * - ``INVx2``
+     - 2
+     - inverter, or the select's complement for a multiplexer
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - gates
+   * - ``AO22x1``
+     - 1
+     - 2-input multiplexer with one inverter, as the kit has no
+       multiplexer cell
+   * - ``AO21x1``
+     - 1
+     - AND-OR
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster low
+
+A cluster's cells are named ``spare_C_I`` (cluster C, cell I) and its tie
+net ``spare_tie_C``. Every output is left open. The gates and the tie are
+``dont_touch``, so no repair sizes or removes them. The flops are created
+after the scan chains are stitched and have their clock pin tied low, so
+they are on no chain and no timed path. A change that uses a spare must cut
+its inputs from the tie net. Size figures count spare cells apart from the
+logic.
+
 Power
 =====
 

@@ -161,8 +161,10 @@ def footprint(comp, sizes):
 
 def check_scan(report, components, nets, chains_expected, limit):
     scan_flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")}
+    # Spare flops stay out of the chains on purpose.
     plain_flops = [name for name, comp in components.items()
-                   if re.match(r"DFFH", comp["master"]) and "sync" not in name]
+                   if re.match(r"DFFH", comp["master"]) and "sync" not in name
+                   and not name.startswith("spare_")]
     report.check("every flop is a scan flop", bool(scan_flops) and not plain_flops,
                  f"{len(scan_flops)} scan, {len(plain_flops)} plain {plain_flops[:2]}")
 

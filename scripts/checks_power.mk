@@ -43,6 +43,8 @@ gate_run = timeout $(POWER_TIMEOUT) $(call simulate,$(1)/gate.f,skew_tracker_tb,
 # must repeat the first run's window times.
 POWER_EDGES := measure_start measure_end idle_start idle_end
 POWER_SCOPE := skew_tracker_tb/dut
+# Full-load standard-cell power must come in under release 1.1's (R15).
+POWER_FULL_LOAD_GOAL_MW := 108.727
 
 # The layout tool replaces the simulated activity of clk_half and clk_quarter
 # with 1.5 times their rate, so the open timer reads the windows. Each window
@@ -90,12 +92,14 @@ idle-power:
 	wait $$pid_idle || { tail -5 $(POWER_WORK)/idle.log; status=1; }; \
 	exit $$status
 	cat $(POWER_WORK)/measure.rpt $(POWER_WORK)/idle.rpt > $(POWER_WORK)/idle_power.rpt
-	scripts/idle_power.py judge $(POWER_REPORTS) > $(POWER_WORK)/judge.txt; status=$$?; \
+	scripts/idle_power.py judge $(POWER_REPORTS) --below-mw $(POWER_FULL_LOAD_GOAL_MW) > $(POWER_WORK)/judge.txt; status=$$?; \
 	  cat $(POWER_WORK)/judge.txt | tee -a $(POWER_WORK)/idle_power.rpt; exit $$status
 
-# A limit of 1% and the two windows swapped must both fail.
+# A limit of 1%, a power goal of 1 mW and the two windows swapped must all fail.
 	if scripts/idle_power.py judge $(POWER_REPORTS) --limit 1; then \
 	  echo "idle-power: a limit of 1% passed"; exit 1; fi
+	if scripts/idle_power.py judge $(POWER_REPORTS) --below-mw 1; then \
+	  echo "idle-power: a power goal of 1 mW passed"; exit 1; fi
 	if scripts/idle_power.py judge $(POWER_REPORTS) --full idle --idle measure; then \
 	  echo "idle-power: swapped windows passed"; exit 1; fi
 

@@ -17,14 +17,16 @@ FLAT_SDC := constraints/skew_tracker.sdc
 FLAT_LIBS_slow = $(SLOW_CELL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_fast = $(FAST_CELL_LIBS) $(SRAM_LIBS)
 
+# Flat setup slack must reach this at the slow corner.
+FLAT_SETUP_GOAL_PS ?= 10
 # Two sessions run side by side, each on FLAT_THREADS threads. The timer
 # itself (FLAT_TIMER) is set with the other tools in tools/tools.mk.
 FLAT_THREADS := 2
 
-# $(call flat_session,SCRIPT,CORNER,MODE,NAME[,SDC]) starts one session in the
+# $(call flat_session,SCRIPT,CORNER,MODE,NAME[,SDC[,GOAL]]) starts one session in the
 # background, and $(call flat_result,NAME) waits for it and prints its
 # verdict. A session that ends without a verdict line fails.
-flat_session = FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_LIBS='$(FLAT_LIBS_$(2))' \
+flat_session = FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SETUP_GOAL_PS=$(if $(6),$(6),$(FLAT_SETUP_GOAL_PS)) \
   FLAT_NETLISTS='$(FLAT_NETLISTS)' TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEFS='$(FLAT_LANE_SPEFS)' \
   FLAT_SDC=$(if $(5),$(5),$(FLAT_SDC)) FLAT_REPORT=$(CHECKS_DIR)/$(4).rpt \
   $(FLAT_TIMER) $(1) > $(CHECKS_DIR)/$(4).log 2>&1 & pid_$(4)=$$!;
@@ -76,7 +78,8 @@ clock-report-bad-input:
 	  || { echo "clock-report: the bad input did not fail on its clk_quarter pairs"; exit 1; }
 
 # The flat timing's bad input leaves the tap-set outputs without their output
-# delay, so their endpoints are unconstrained and not explained.
+# delay, so their endpoints are unconstrained and not explained. A second
+# run asks for 1 ns of setup slack, which must fail on the goal.
 FLAT_BAD_SDC = $(CHECKS_DIR)/bad_input_flat.sdc
 
 flat-timing-bad-input:
@@ -88,6 +91,11 @@ flat-timing-bad-input:
 	if [ $$result_bad_input_flat -eq 0 ]; then echo "flat-timing: the bad input passed"; exit 1; fi; \
 	grep -s -q 'tapset_.*NOT EXPLAINED' $(CHECKS_DIR)/bad_input_flat.rpt \
 	  || { echo "flat-timing: the bad input did not fail on its unconstrained outputs"; exit 1; }
+	@$(call flat_session,scripts/flat_timing.tcl,slow,func,bad_input_goal,$(FLAT_SDC),1000) \
+	$(call flat_result,bad_input_goal) \
+	if [ $$result_bad_input_goal -eq 0 ]; then echo "flat-timing: a setup goal of 1 ns passed"; exit 1; fi; \
+	grep -s -q '^setup    below the goal of 1000.0 ps' $(CHECKS_DIR)/bad_input_goal.rpt \
+	  || { echo "flat-timing: a setup goal of 1 ns did not fail on the goal"; exit 1; }
 
 # PLACEMENT LEGALITY
 # The layout tool's own check_placement on each level's final database. It

@@ -1,5 +1,7 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+# Setup slack to keep at the slow corner, in ps.
+set setup_goal [expr {$corner eq "slow" ? $::env(FLAT_SETUP_GOAL_PS) : 0.0}]
 set report_file $::env(FLAT_REPORT)
 set lanes {0 1 2 3 4 5 6 7}
 set started [clock seconds]
@@ -130,6 +132,10 @@ foreach side {max min} check {setup hold} {
     set misses [sta::endpoint_violation_count $side]
     if {$worst < 0 || $misses > 0} { incr failures }
     lappend lines [format "%-8s %-22s %10.1f %6d" $check "all groups" $worst $misses]
+    if {$check eq "setup" && $worst < $setup_goal} {
+        incr failures
+        lappend lines [format "setup    below the goal of %.1f ps" $setup_goal]
+    }
     foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 10 \
             -endpoint_path_count 1 -sort_by_slack] {
         lappend missed_ends [format "%-8s %10.1f  %s from %s" $check [expr {[$end slack] * 1e12}] \

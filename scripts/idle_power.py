@@ -269,6 +269,9 @@ def command_judge(args):
     if full <= 0:
         fail(f"full-load standard-cell power is {full} mW")
     ratio = 100.0 * idle / full
+    if args.below_mw is not None and full >= args.below_mw:
+        print(f"idle-power: full load {full:.3f} mW is not below the goal of {args.below_mw:g} mW")
+        failed = True
     verdict = "PASS" if ratio <= args.limit and not failed else "FAIL"
     print(f"idle-power: full load ({args.full}) {full:.3f} mW, idle ({args.idle}) {idle:.3f} mW, "
           f"ratio {ratio:.2f}% against at most {args.limit:g}%: {verdict}")
@@ -298,6 +301,7 @@ def main():
     judge.add_argument("--full", default="measure")
     judge.add_argument("--idle", default="idle")
     judge.add_argument("--limit", type=float, default=15.0, help="largest idle share in percent")
+    judge.add_argument("--below-mw", type=float, help="full-load power must come in under this")
     judge.add_argument("--annotated", type=float, default=95.0, help="least share of annotated cell pins")
 
     args = parser.parse_args()

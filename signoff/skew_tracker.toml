@@ -163,3 +163,22 @@ reason = "scan_in reaches only scan flops' SI pins, which scan_en = 0 holds off 
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words, so the two low address bits are ignored as the interface description states"
+
+# GOALS OF THE NEW BASE
+# Release 1.1's top held 38,555 placed cells, 5,030.7 um2 of cells and
+# 8.848 mW of standard-cell power at the workload (R15). The new base must
+# come in at 32,500 logic cells or fewer, plus its 423 spare cells (47
+# clusters of nine), at 4,700 um2 or less with the spares, and under that
+# power.
+[[goal]]
+figure = "placed_cells"
+max = 32923
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4700
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.847

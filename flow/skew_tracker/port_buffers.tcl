@@ -1,5 +1,6 @@
-# Ports that switch and meet logic with no buffer between. Clock inputs and
-# ports held by case analysis are left out, as are inputs that nothing reads.
+# Ports that switch and meet logic with no buffer or inverter of their own
+# between. Clock inputs and ports held by case analysis are left out, as are
+# inputs that nothing reads.
 proc unbuffered_ports {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {

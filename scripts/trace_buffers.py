@@ -91,7 +91,7 @@ if unknown_kinds:
 CLASSES = [
     ("hold buffers", lambda name, master: matches(name, HOLD)),
     ("slew, load and length buffers", lambda name, master: matches(name, REPAIR)),
-    ("buffers of timing-driven global placement", lambda name, master: name.startswith("rebuffer")),
+    ("rebuffering for setup (placement or repair)", lambda name, master: name.startswith("rebuffer")),
     ("port buffers", lambda name, master: matches(name, ["input*", "output*", "port_buffer*"])),
     ("spare cells", lambda name, master: re.fullmatch(r"spare_\d+_\d+", name)),
     ("tie cells", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
@@ -164,7 +164,7 @@ if "logic rebuilt by setup repair" in removed_class.values() and not any(
 # Timing-driven placement rebuffers a net behind an inverting tree and takes
 # out the synthesized inverter that drove it.
 placement_inverters = [name for name, label in class_of.items()
-                       if label == "buffers of timing-driven global placement" and cells[name][0].startswith("INV")]
+                       if label == "rebuffering for setup (placement or repair)" and cells[name][0].startswith("INV")]
 if "synthesized inverters taken out in placement" in removed_class.values() and not placement_inverters:
     fail("synthesized inverters are gone in placement and no inverter of timing-driven placement stands in their place")
 
@@ -590,7 +590,7 @@ rebuffer_rows = []
 rebuffer_groups = collections.Counter()
 seen = set()
 for name, label in sorted(class_of.items()):
-    if label != "buffers of timing-driven global placement" or name in seen:
+    if label != "rebuffering for setup (placement or repair)" or name in seen:
         continue
     current = name
     while True:

@@ -11,7 +11,7 @@ gui::set_display_controls "Misc/Instances/*" visible false
 set drawn {
   "hold buffers"                              4 "#ff0000" "hold"
   "slew, load and length buffers"             1 "#ffff00" "slew, load and length"
-  "buffers of timing-driven global placement" 2 "#00ffff" "timing-driven placement"
+  "rebuffering for setup (placement or repair)" 2 "#00ffff" "setup rebuffering"
   "port buffers"                              0 "#00ff00" "port"
   "tie cells"                                 3 "#ff00ff" "tie"
   "spare cells"                               7 "#4060ff" "spare, each cluster marked +"

@@ -156,13 +156,19 @@ proc clock_arrivals {pin} {
 set register_pins [all_registers -clock_pins -edge_triggered]
 if {[llength $register_pins] == 0} { stop "no registers found" }
 
+# Spare flops have their clock pin tied low and stand apart.
 set unclocked 0
+set spare_flops 0
 foreach pin $register_pins {
     if {[get_property [$pin instance] is_memory]} continue
     set name [get_full_name $pin]
     set found [clock_arrivals $pin]
     if {[dict size $found] == 0} {
-        incr unclocked
+        if {[string match spare_* $name] && [sta::pin_sim_logic_value $pin] eq "0"} {
+            incr spare_flops
+        } else {
+            incr unclocked
+        }
         continue
     }
     if {[dict size $found] > 1} { stop "$name is clocked by [dict keys $found]" }
@@ -177,6 +183,7 @@ foreach pin $register_pins {
     lappend sinks($clock,block) $name
 }
 add_row "registers without a clock" $unclocked 0
+add_row "spare flops, clock tied low" $spare_flops 0 "" info
 
 # The register clock pin of the instance that holds a pin, or nothing.
 proc clock_pin_of {pin} {

@@ -237,11 +237,17 @@ simulation. None changes a specified output, and each stays listed.
   the top reads corrected values for M2 to M5 and M7 at every stage, and the
   global route estimate still promised up to 6.0 ps of hold that the routed
   top lacks. The lane keeps the kit's values.
-- With the corrected estimate the top's repair left the ``divider_phase[1]``
-  output slower. Flat timing meets it by only 4.8 ps at SS in R13 (the top's
-  own timing by 56.5 ps), because there the port reference is a lane
-  register that shares less of the launch clock path.
-- Closed in release 1.1 by the tap-set write ECO (``eco/``, record R14). In
+- Closed in R16. Flat timing met ``divider_phase[1]`` by only 4.8 ps at SS
+  in R13 (the top's own timing by 56.5 ps), because the repair after global
+  routing had put two buffers of its crosstalk cure (60.8 and 47.6 ps) and a
+  rebuffer on the output's wire to the east edge, and the flat port
+  reference is a lane register that shares less of the launch clock path.
+  The R16 flow leaves the cure off, so the port buffer drives that wire
+  alone. Flat timing now meets ``divider_phase[1]`` by 154.1 ps and
+  ``divider_phase[0]`` by 65.0 ps, and the worst flat setup slack at SS is
+  34.4 ps in ``func``. ``make flat-timing`` fails below 10 ps at SS.
+- Closed in release 1.1 by the tap-set write ECO (record R14), and part of
+  the RTL and bench since R16. In
   release 1.0 a tap-set write taken just before ``rst_n`` asserted could be
   answered with SLVERR and still land, and the bench accepted the old or the
   new word. The ECO's bench (``test=resets``, in each ``clk_core`` cycle of

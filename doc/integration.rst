@@ -160,8 +160,9 @@ From release 1.2 the top carries spare cells for metal-only changes. They
 stand in 47 clusters of nine cells, 423 cells in all, on a 48 um grid over
 the top's rows. A grid point that falls on a lane or an SRAM moves along its
 row or column to the nearest free row, up to 24 um, or is dropped. In R16
-every top register lies within 31.4 um of a cluster. The lanes have no
-spare cells, because the lane was not rebuilt for release 1.2.
+every top register lies within 31.4 um of a cluster at global placement.
+The lanes have no spare cells, because the lane was not rebuilt for
+release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -26,105 +26,131 @@ Levels
    * - level
      - module
      - instances
-     - own cells as placed (R13)
+     - own logic cells as placed (R16)
+     - spare cells
      - synthesized
    * - partition
      - ``skew_lane``
      - ``u_lane0`` to ``u_lane7``
-     - 33,616
+     - 33,616 (R13)
+     - none
      - 30,846
    * - top
      - ``skew_tracker``
      - one
-     - 38,555, plus 14 SRAMs
-     - 23,960
+     - 29,306, plus 14 SRAMs
+     - 423
+     - 23,845
 
 Lanes 0 to 3 serve carrier A (X-I, X-Q, Y-I, Y-Q), lanes 4 to 7 carrier B in
 the same order. ``skew_lane`` is hardened once and placed eight times. Its
 parameter ``BUTTERFLIES`` (1 to 4) sets the number of butterfly units.
 
-The sizes are those of the routed databases of run R13. We count standard
-cells without tap, filler and decap cells.
-The whole block holds 8 x 33,616 + 38,555 = 307,483 cells as placed. The
-first estimate was about 268,000 (30,000 a lane and 28,000 at the top), so
-the block came out 39,483 cells (15%) larger.
+The sizes are those of the routed databases of runs R13 (lane) and R16
+(top). We count standard cells without tap, filler and decap cells, and
+spare cells apart from logic. The whole block holds 8 x 33,616 + 29,306 =
+298,234 logic cells and 423 spare cells as placed. The first estimate was
+about 268,000 (30,000 a lane and 28,000 at the top), so the block came out
+30,234 cells (11%) larger.
 
-The top grows by 14,595 cells, or 61%, from synthesis to the routed
-database, against 9% for the lane. We counted the added cells on the routed
-R13 database by instance name and master, and compared them with the
-synthesized netlist. The classes below add up to the growth exactly, and no
-cell is left over.
+The top grows by 5,461 logic cells, or 23%, from synthesis to the routed
+database, against 9% for the lane. ``make trace-buffers`` counts the added
+cells on the routed database by instance name and master against the
+synthesized netlist, and fails unless the classes add up to the growth
+exactly. Release 1.1 (R13) grew by 14,595 cells, and the trace of R16
+gives the cause of each class and the fix that moved it.
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - instance names
-     - cells
-     - where added
+     - R13
+     - R16
+     - where added in R16
    * - hold buffers
      - ``hold*``
      - 4,883
-     - 1,658 after the clock tree, 3,122 after global routing, 103 in the ECO
+     - 707
+     - 60 after the clock tree, 546 after global routing, 101 in the ECO
    * - buffers for slew, load and wire length
      - ``load_slew*``, ``max_length*``
      - 4,327
-     - 290 in placement, 4,037 after global routing
-   * - buffers of timing-driven global placement
+     - 992
+     - 987 in placement
+   * - setup rebuffering
      - ``rebuffer*``
      - 2,754
-     - 2,981 in placement, of which setup repair took out 227
+     - 1,521
+     - 1,498 by setup repair after the clock tree
    * - port buffers
      - ``input*``, ``output*``, ``port_buffer*``
      - 1,744
-     - 1,706 by the flow's port buffering, 38 put back after global placement
+     - 1,793
+     - placement, one for each port
    * - tie cells
      - ``TIEHI``, ``TIELO`` masters
      - 558
-     - 560 in the floorplan, one for each tied pin, in place of the netlist's 2
+     - 46
+     - floorplan, one for each 16 write-mask bits of an SRAM
    * - clock tree buffers behind the top's own gates
      - ``clkbuf_*`` (numbered)
      - 249
+     - 297
      - clock tree
    * - root trunk
      - ``clock_root``, ``clock_trunk_*``, ``clock_site_*``
+     - 19
      - 19
      - clock tree
    * - lockup latch branches
      - ``*_latches``
      - 16
+     - 16
      - clock tree
    * - SRAM clock buffers
      - ``clkbuf_u_*_u_macro_*``
+     - 14
      - 14
      - clock tree
    * - clock pads
      - ``clock_pad*``
      - 108
+     - 115
      - clock tree balance
    * - scan lockup latches
      - ``scan_lockup_*``
      - 62
-     - placement, 32 after the lane segments and 30 at clock changes
+     - 60
+     - placement, at lane segments and clock changes
    * - logic rebuilt by setup repair
      - ``remap*``
      - -107
-     - after the clock tree, 658 cells in place of 765 synthesized ones
+     - -87
+     - after the clock tree, 419 cells in place of 506 synthesized ones
    * - synthesized buffers taken out
      -
      - -32
-     - global placement
-   * - growth
+     - -32
+     - after global placement, the scan outputs' buffers
+   * - growth of logic
      -
      - 14,595
+     - 5,461
      -
+   * - spare cells
+     - ``spare_*``
+     - 0
+     - 423
+     - after global placement, 47 clusters
 
-Buffering is nearly all of the growth. Hold buffers and the repair of slew,
-load and wire length make up 9,210 cells, 63% of it. Only 782 of the 4,327
-repair buffers and 287 of the hold buffers sit on a net that reaches a lane
-pin, and we have not traced why the repair after global routing added 4,037
-buffers. Of the tie cells, 512 hold the write masks of the eight accumulator
-SRAMs high. The clock structure adds 406 cells, including 108 pads.
+In R13 the repair after global routing cured 3,678 nets into or over the
+lanes and SRAMs against crosstalk, which no limit asks for, and hold repair
+padded ends that already met its 10 ps margin. The R16 flow turns the cure
+off, pads only ends that miss a margin of 2 ps (the estimate's measured
+error), clocks each SRAM with the registers that write it, places without
+timing-driven rebuffering and shares the SRAM mask ties. The record of R16
+gives the trace of each class.
 
 Clocks and modes
 ================

@@ -247,6 +247,16 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 23,845 synthesized; 33 added and 20 removed, 38,568 placed
      - 5,032 (cells, without macros)
+   * - R16
+     - top, new base
+     - whole sign-off with ``--record`` on 33534ff, PASS; lane unchanged, PASS
+     - +37.8
+     - 0
+     - +2.2
+     - 88 edges after global routing, all with free tracks
+     - 0
+     - 23,845 synthesized, 29,306 placed and 423 spares
+     - 4,332 (cells and spares, without macros)
 
 
 RTL freeze
@@ -298,3 +308,6 @@ Records
   released RTL, the layout stage and the ECO's whole sign-off.
 - ``r15_release_1_1.rst``: release 1.1, the whole and release runs of the
   lane, the top and the ECO from a clean checkout.
+- ``r16_new_base.rst``: the new base with the tap-set write fix in its RTL,
+  the trace of every cell that the top's flow adds, the fix of each class,
+  the spare cells, and the whole sign-off of the new base.

@@ -1,9 +1,9 @@
 name,figure,value
 skew_lane,bench_block_half_cycles,200
-skew_lane,bench_idle_end_ns,6636.29
-skew_lane,bench_idle_start_ns,5320.12
-skew_lane,bench_measure_end_ns,4947.64
-skew_lane,bench_measure_start_ns,1692.03
+skew_lane,bench_idle_end_ns,6379.41
+skew_lane,bench_idle_start_ns,5065.94
+skew_lane,bench_measure_end_ns,4677.24
+skew_lane,bench_measure_start_ns,1421.63
 skew_lane,cell_area_um2,4943.36
 skew_lane,core_area_um2,6333.6
 skew_lane,die_area_um2,6750.8
@@ -17,42 +17,23 @@ skew_lane,synth_cells,30846
 skew_lane,timed_endpoints,25474
 skew_lane,wire_length_um,200954
 skew_tracker,bench_block_half_cycles,200
-skew_tracker,bench_idle_end_ns,6636.29
-skew_tracker,bench_idle_start_ns,5320.12
-skew_tracker,bench_measure_end_ns,4947.64
-skew_tracker,bench_measure_start_ns,1692.03
-skew_tracker,cell_area_um2,5030.68
+skew_tracker,bench_idle_end_ns,6379.41
+skew_tracker,bench_idle_start_ns,5065.94
+skew_tracker,bench_measure_end_ns,4677.24
+skew_tracker,bench_measure_start_ns,1421.63
+skew_tracker,cell_area_um2,4331.78
 skew_tracker,core_area_um2,105160
 skew_tracker,die_area_um2,106671
 skew_tracker,die_aspect,2.07377
 skew_tracker,excepted_endpoints,120
 skew_tracker,exceptions,11
-skew_tracker,hold_slack_ns,0.010962
+skew_tracker,hold_slack_ns,0.002167
 skew_tracker,max_delays_ns,0.6757
 skew_tracker,multicycles,7
 skew_tracker,period_ns,0.6757
-skew_tracker,power_mw,183.842
-skew_tracker,setup_slack_ns,0.026147
-skew_tracker,synth_cells,23960
-skew_tracker,timed_endpoints,37206
-skew_tracker,wire_length_um,512625
-skew_tracker-eco,bench_block_half_cycles,200
-skew_tracker-eco,bench_idle_end_ns,6379.41
-skew_tracker-eco,bench_idle_start_ns,5065.94
-skew_tracker-eco,bench_measure_end_ns,4677.24
-skew_tracker-eco,bench_measure_start_ns,1421.63
-skew_tracker-eco,cell_area_um2,5031.88
-skew_tracker-eco,core_area_um2,105160
-skew_tracker-eco,die_area_um2,106671
-skew_tracker-eco,die_aspect,2.07377
-skew_tracker-eco,excepted_endpoints,120
-skew_tracker-eco,exceptions,11
-skew_tracker-eco,hold_slack_ns,0.010962
-skew_tracker-eco,max_delays_ns,0.6757
-skew_tracker-eco,multicycles,7
-skew_tracker-eco,period_ns,0.6757
-skew_tracker-eco,power_mw,183.845
-skew_tracker-eco,setup_slack_ns,0.026149
-skew_tracker-eco,synth_cells,23845
-skew_tracker-eco,timed_endpoints,37206
-skew_tracker-eco,wire_length_um,514325
+skew_tracker,power_mw,183.686
+skew_tracker,setup_slack_ns,0.037835
+skew_tracker,standard_cell_power_mw,8.68681
+skew_tracker,synth_cells,23845
+skew_tracker,timed_endpoints,37202
+skew_tracker,wire_length_um,490298

@@ -256,3 +256,14 @@ to 0.86%, within the top's 1.5%.
 The bench's windows moved 270 ns earlier in both levels' records, as the
 locked bench now carries the tap-set write test. The release run of 1.2
 from a clean checkout is still to come.
+
+CI
+==
+
+CI ran on ``6caf781`` from a fresh clone with an empty home and build
+folder (``env HOME= bash -c .ci/run``), now in three groups side by side.
+All 20 steps passed in 1,082 s (18 minutes). The top's mutant run took
+1,042 s and read 93.3% of all mutants and 95% of control mutants, with its
+equivalence screen run to the end: one survivor was proved equivalent and
+one set aside. The machine's used memory peaked at 33.8 of 47 GB, sampled
+every 10 s. Nothing was killed for memory.

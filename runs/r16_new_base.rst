@@ -267,3 +267,7 @@ All 20 steps passed in 1,082 s (18 minutes). The top's mutant run took
 equivalence screen run to the end: one survivor was proved equivalent and
 one set aside. The machine's used memory peaked at 33.8 of 47 GB, sampled
 every 10 s. Nothing was killed for memory.
+
+The CI clone built both levels from an empty folder, and its final
+netlists of the lane and the top equal those of the R16 build byte for
+byte, so the flow repeats exactly.

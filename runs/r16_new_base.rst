@@ -88,15 +88,15 @@ global route and repair logs before the next.
   to 260 buffers when it stopped padding ends that already met the margin.
 - **SRAM clock fed a level higher.** Each SRAM's own clock buffer now
   takes its input one level above the nearest leaf buffer, so the SRAM is
-  clocked about with the registers that write it (``u_accum_ram6``: 264.6
-  against 269.3 ps at the fast corner, 22.7 ps of hold slack on its write
+  clocked closer to the registers that write it (``u_accum_ram6``: 265.9
+  against 288.4 ps at the fast corner, 6.7 ps of hold slack on its write
   address with no hold buffer).
 - **Placement not timing-driven.** With the cure off the top's own paths
   had hundreds of ps of setup slack at placement, and timing-driven
-  placement still left 3,177 buffers. Without it, slew repair buffers about
-  1,000 nets at placement and setup repair after the clock tree about
-  1,450, and the top's slack after its ECO rose from 13.7 to 35.9 ps on the
-  flow's extraction.
+  placement still left 3,177 buffers. Without it, slew repair adds about
+  1,000 buffers at placement and setup repair after the clock tree about
+  1,500, and on that trial the top's slack after its ECO rose from 13.7 to
+  35.9 ps on the flow's extraction.
 - **Shared mask ties.** Each group of 16 adjacent write-mask bits of an
   SRAM shares one tie. The shared ties and their nets are kept from repair,
   which would otherwise give every pin its own tie again (it added 480 back

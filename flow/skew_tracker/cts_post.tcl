@@ -5,8 +5,8 @@
 # nearest leaf buffer of the tree that grew from its gate, so no leaf carries
 # it. The SRAM model asks 50 ps of hold on every input, and an SRAM fed at
 # the leaf buffers' input was clocked 46 ps after the registers that write it
-# (R15), which took 1,975 hold buffers. Fed a level higher, it is clocked
-# about with those registers.
+# (R15), which took 1,975 hold buffers. Fed a level higher, it comes about
+# half as late (R16).
 proc register_leaf_nets {root} {
   set leaves {}
   set pending [list $root]

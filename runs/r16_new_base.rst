@@ -180,14 +180,14 @@ nets. They are now taken out with their ties after global placement.
 Sign-off
 ========
 
-On the R16 build (``33534ff``, with only documents after it) we ran the
-lane's and the top's sign-off with ``--record``, every check of our own and
-the hand-off check. ``make signoff`` was started once, but the top's
-sign-off stopped it when its structure check failed on the scan outputs'
-buffers above. After that fix the top was rebuilt, and its sign-off, our
-own checks and the gate-level runs were started by hand, the sign-off on
-its own beside them. The lane's run of the first start stands, as the lane
-did not change. Every step passed:
+On the R16 build (``33534ff``, with only documents and one comment after it)
+we ran the lane's and the top's sign-off with ``--record``, every check of
+our own and the hand-off check. ``make signoff`` was started once, but the
+top's sign-off stopped it when its structure check failed on the scan
+outputs' buffers above. After that fix the top was rebuilt, and its
+sign-off, our own checks and the gate-level runs were started by hand, the
+sign-off on its own beside them. The lane's run of the first start stands,
+as the lane did not change. Every step passed:
 
 .. code-block:: text
 

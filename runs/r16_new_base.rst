@@ -271,3 +271,16 @@ every 10 s. Nothing was killed for memory.
 The CI clone built both levels from an empty folder, and its final
 netlists of the lane and the top equal those of the R16 build byte for
 byte, so the flow repeats exactly.
+
+Release bars on the R16 build
+=============================
+
+To find a release fault before the release run, we ran ``signoff run
+--release`` on the lane and the top of the R16 build, with their figures
+compared with the rows just recorded. This is not the release run, which
+must start from a clean checkout and an empty build folder. Both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS skew_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS skew_tracker: 30 passed; not applicable: frozen, antenna, rebuilt, faults

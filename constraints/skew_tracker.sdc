@@ -178,9 +178,10 @@ if {$mode eq "func"} {
 
 # RESETS
 
-# rst_n and s_axi_aresetn are asynchronous and reach only the reset
-# synchronizers. Bound them to one clk_core period from the west pins, so an
-# assertion reaches every domain's synchronizer within the same cycle.
+# rst_n and s_axi_aresetn are asynchronous and reach only synchronizers: the
+# reset synchronizers and the level synchronizers of the register port and
+# the phase counter. Bound them to one clk_core period from the west pins, so
+# an assertion reaches every domain's synchronizer within the same cycle.
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 
 # Release is resynchronized in every domain, so the raw reset has no hold

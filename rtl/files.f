@@ -1,6 +1,7 @@
 rtl/common/clock_gate.v
 rtl/common/clock_mux.v
 rtl/common/reset_synchronizer.v
+rtl/common/level_synchronizer.v
 rtl/common/sram_2p_128x64.v
 rtl/common/sram_1p_256x64.v
 rtl/lane/lane_capture.v

@@ -1,6 +1,38 @@
 source $::env(PROJECT_DIR)/flow/common/scan_swap.tcl
 source $::env(LAYOUT_TOOL_SETTINGS)
 
+# LEVEL SYNCHRONIZERS OFF THE CHAINS
+# The level synchronizers take rst_n and s_axi_aresetn without an asynchronous
+# pin, so the swap made them scan flops. They go back to plain flops, like the
+# reset synchronizers beside them, so that no chain can end on a first stage.
+set unswapped 0
+foreach inst [$block getInsts] {
+  if {![string match {*u_sync_*} [$inst getName]]} {
+    continue
+  }
+  if {![regexp {^SDFHx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive flavour]} {
+    continue
+  }
+  set plain_master [$db findMaster "DFFHQNx${drive}_ASAP7_75t_${flavour}"]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set plain_inst [odb::dbInst_create $block $plain_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$plain_inst findITerm $pin] connect $net
+    }
+  }
+  incr unswapped
+}
+if {$unswapped != 8} {
+  utl::error FLW 523 "$unswapped level synchronizer flops found, 8 expected"
+}
+utl::info FLW 524 "level synchronizers: $unswapped flops kept off the scan chains"
+
 # SRAM WRITE MASK TIES
 # The flow gives every tied pin a tie cell of its own, which is 64 for the
 # write mask of each accumulator SRAM. Those pins lie within 9 um of each

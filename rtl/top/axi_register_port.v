@@ -45,6 +45,7 @@ reg [3:0]  w_strobe;
 reg        ar_full;
 reg [15:0] ar_address;
 reg        busy;                     // from the start of a transfer to its response handshake
+reg        read_turn;                // a held read was passed over by a write
 
 // CHANNEL ACCEPTANCE
 assign s_axi_awready = port_live & ~aw_full;
@@ -55,10 +56,13 @@ wire aw_accept = s_axi_awvalid & s_axi_awready;
 wire w_accept = s_axi_wvalid & s_axi_wready;
 wire ar_accept = s_axi_arvalid & s_axi_arready;
 
-// A write waits once both its address and its data are held, and it goes
-// ahead of a waiting read.
-wire write_start = ~busy & aw_full & w_full;
-wire read_start = ~busy & ar_full & ~(aw_full & w_full);
+// A write waits once both its address and its data are held. A write goes
+// ahead of a read held at the same decision, and a read that was held when a
+// write started goes next, so a stream of writes delays a read by one write.
+wire write_ready = aw_full & w_full;
+wire read_first = ar_full & (read_turn | ~write_ready);
+wire write_start = ~busy & write_ready & ~read_first;
+wire read_start = ~busy & read_first;
 wire response_done = (s_axi_bvalid & s_axi_bready) | (s_axi_rvalid & s_axi_rready);
 
 // HOLDING REGISTERS
@@ -68,8 +72,14 @@ always @(posedge clk_half) begin
         aw_full <= 1'b0;
         w_full <= 1'b0;
         ar_full <= 1'b0;
+        read_turn <= 1'b0;
     end else begin
         port_live <= 1'b1;
+        if (read_start) begin
+            read_turn <= 1'b0;
+        end else if (write_start & ar_full) begin
+            read_turn <= 1'b1;
+        end
         if (aw_accept) begin
             aw_full <= 1'b1;
         end else if (write_start) begin

@@ -16,6 +16,7 @@ module clock_generator (
     output wire       rst_half_n,
     output wire       rst_quarter_n,
     output wire       axi_rst_n,
+    output wire       datapath_live,     // clk_half, registered
     output reg        half_slot,
     output wire [7:0] lane_stopped,
     output wire [1:0] divider_phase
@@ -23,7 +24,8 @@ module clock_generator (
 
 wire root_clock;
 wire top_clk_core;
-wire axi_core_rst_n;
+wire core_live;
+wire axi_core_live;
 
 reg  [1:0] phase;
 reg        joint_reset;
@@ -87,16 +89,33 @@ reset_synchronizer u_sync_quarter (
     .sync_rst_n (rst_quarter_n)
 );
 
+// The register port's decisions and the tap-set lookups' firmware issue read
+// the datapath reset only through this synchronizer's registered output, so
+// they never see the asynchronous assertion of rst_half_n.
+level_synchronizer u_sync_half_live (
+    .clk       (clk_half),
+    .level_in  (rst_n),
+    .level_out (datapath_live)
+);
+
 reset_synchronizer u_sync_axi (
     .clk        (clk_half),
     .rst_n      (s_axi_aresetn),
     .sync_rst_n (axi_rst_n)
 );
 
-reset_synchronizer u_sync_axi_core (
-    .clk        (top_clk_core),
-    .rst_n      (s_axi_aresetn),
-    .sync_rst_n (axi_core_rst_n)
+// The phase counter's registers are cleared by no reset, so they see both
+// resets through synchronizers without an asynchronous clear.
+level_synchronizer u_sync_core_live (
+    .clk       (top_clk_core),
+    .level_in  (rst_n),
+    .level_out (core_live)
+);
+
+level_synchronizer u_sync_axi_core_live (
+    .clk       (top_clk_core),
+    .level_in  (s_axi_aresetn),
+    .level_out (axi_core_live)
 );
 
 // PHASE COUNTER
@@ -109,7 +128,7 @@ wire [1:0] next_phase = phase_load ? 2'd0 : phase + 2'd1;
 wire       quarter_boundary = (phase == 2'd3);
 
 always @(posedge top_clk_core) begin
-    joint_reset <= ~rst_core_n & ~axi_core_rst_n;
+    joint_reset <= ~core_live & ~axi_core_live;
     joint_reset_seen <= joint_reset;
     phase <= next_phase;
 end
@@ -120,8 +139,20 @@ assign divider_phase = phase;
 // A lane's gates open and close only for whole clk_quarter periods, decided
 // one period ahead, so that lane_stopped seen at a clk_quarter edge tells
 // whether the lane takes the next clk_quarter edge.
+// The gate registers are cleared by no reset, so they read the datapath
+// reset through a synchronizer rather than straight from its asynchronous
+// assertion. The gates open two clk_core cycles later and stay open two
+// cycles longer than the reset.
 wire       datapath_in_reset = ~(rst_core_n & rst_half_n & rst_quarter_n);
-wire [7:0] lane_open_request = lane_run | ~lane_idle | {8{datapath_in_reset}};
+wire       gate_reset_request;
+
+level_synchronizer u_sync_core_gates (
+    .clk       (top_clk_core),
+    .level_in  (datapath_in_reset),
+    .level_out (gate_reset_request)
+);
+
+wire [7:0] lane_open_request = lane_run | ~lane_idle | {8{gate_reset_request}};
 wire [7:0] window_open = quarter_boundary ? lane_pending : lane_open;
 
 always @(posedge top_clk_core) begin

@@ -3,7 +3,7 @@ module register_file (
     input  wire         clk_half,
     input  wire         clk_quarter,
     input  wire         axi_rst_n,
-    input  wire         rst_half_n,
+    input  wire         datapath_live,       // rst_n synchronized to clk_half
     input  wire         rst_quarter_n,
 
     // REQUEST FROM THE REGISTER PORT
@@ -241,8 +241,11 @@ end
 // Requests to the units are held until acknowledged even when the register
 // port is reset, because the shared request fields must not change under a
 // unit that has not answered yet. Only the datapath reset drops them.
+// Every decision here reads the datapath reset as datapath_live, a register
+// of this clock, so the request, the unit's firmware issue and the answer all
+// change at the same edge.
 wire memory_access = decode_accum | decode_tapset | decode_state;
-wire memory_refused = ~rst_half_n
+wire memory_refused = ~datapath_live
                     | ((decode_accum | decode_state) & request_write)
                     | (decode_tapset & request_write & (request_wstrb != 4'b1111));
 wire hold_half = decode_tapset & request_write & ~request_address[2];
@@ -251,7 +254,7 @@ wire unit_ack = |(unit_onehot & {state_fw_ack, tapset_fw_ack, accum_fw_ack});
 wire raise = executing & memory_access & ~memory_refused & ~hold_half & firmware_idle & ~unit_ack;
 
 always @(posedge clk_half) begin
-    if (!rst_half_n) begin
+    if (!datapath_live) begin
         accum_fw_req <= 8'd0;
         tapset_fw_req <= 4'd0;
         state_fw_req <= 2'd0;
@@ -318,7 +321,7 @@ always @(posedge clk_half) begin
                     if (request_write) begin
                         response_error <= ~register_writable;
                         response_rdata <= 32'd0;
-                    end else if ((register_index == REG_LANE_STATUS) & ~rst_half_n) begin
+                    end else if ((register_index == REG_LANE_STATUS) & ~datapath_live) begin
                         response_error <= 1'b1;
                         response_rdata <= 32'd0;
                     end else begin
@@ -328,8 +331,8 @@ always @(posedge clk_half) begin
                 end else if (decode_lane) begin
                     access_state <= STATE_IDLE;
                     response_valid <= 1'b1;
-                    response_error <= request_write | ~rst_half_n;
-                    response_rdata <= (request_write | ~rst_half_n) ? 32'd0 : lane_value;
+                    response_error <= request_write | ~datapath_live;
+                    response_rdata <= (request_write | ~datapath_live) ? 32'd0 : lane_value;
                 end else if (!memory_access) begin
                     access_state <= STATE_IDLE;
                     response_valid <= 1'b1;
@@ -347,7 +350,7 @@ always @(posedge clk_half) begin
             default: begin
                 // A write that the unit acknowledged has landed, so it is
                 // answered OKAY even if the datapath reset came after it.
-                if (!rst_half_n) begin
+                if (!datapath_live) begin
                     access_state <= STATE_IDLE;
                     response_valid <= 1'b1;
                     response_error <= ~(unit_ack & request_write);

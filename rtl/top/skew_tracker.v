@@ -51,6 +51,7 @@ wire         rst_core_n;
 wire         rst_half_n;
 wire         rst_quarter_n;
 wire         axi_rst_n;
+wire         datapath_live;
 wire         half_slot;
 wire [7:0]   lane_stopped;
 
@@ -161,6 +162,7 @@ clock_generator u_clkgen (
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
     .axi_rst_n        (axi_rst_n),
+    .datapath_live    (datapath_live),
     .half_slot        (half_slot),
     .lane_stopped     (lane_stopped),
     .divider_phase    (divider_phase)
@@ -201,7 +203,7 @@ register_file u_regs (
     .clk_half           (clk_half),
     .clk_quarter        (clk_quarter),
     .axi_rst_n          (axi_rst_n),
-    .rst_half_n         (rst_half_n),
+    .datapath_live      (datapath_live),
     .rst_quarter_n      (rst_quarter_n),
     .request_valid      (request_valid),
     .request_write      (request_write),
@@ -839,6 +841,7 @@ tapset_lookup u_tapset0 (
     .clk_quarter      (clk_quarter),
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
+    .datapath_live    (datapath_live),
     .half_slot        (half_slot),
     .interp_valid     (interp_strobe[1:0]),
     .interp_phase     (interp_phase[31:0]),
@@ -872,6 +875,7 @@ tapset_lookup u_tapset1 (
     .clk_quarter      (clk_quarter),
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
+    .datapath_live    (datapath_live),
     .half_slot        (half_slot),
     .interp_valid     (interp_strobe[3:2]),
     .interp_phase     (interp_phase[63:32]),
@@ -905,6 +909,7 @@ tapset_lookup u_tapset2 (
     .clk_quarter      (clk_quarter),
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
+    .datapath_live    (datapath_live),
     .half_slot        (half_slot),
     .interp_valid     (interp_strobe[5:4]),
     .interp_phase     (interp_phase[95:64]),
@@ -938,6 +943,7 @@ tapset_lookup u_tapset3 (
     .clk_quarter      (clk_quarter),
     .rst_half_n       (rst_half_n),
     .rst_quarter_n    (rst_quarter_n),
+    .datapath_live    (datapath_live),
     .half_slot        (half_slot),
     .interp_valid     (interp_strobe[7:6]),
     .interp_phase     (interp_phase[127:96]),

@@ -4,6 +4,7 @@ module tapset_lookup (
     input  wire         clk_quarter,
     input  wire         rst_half_n,
     input  wire         rst_quarter_n,
+    input  wire         datapath_live,      // rst_n synchronized to clk_half
     input  wire         half_slot,
     input  wire [1:0]   interp_valid,
     input  wire [31:0]  interp_phase,
@@ -56,8 +57,10 @@ wire slot_lookup = half_slot ? lookup_pending[1] : lookup_pending[0];
 wire [7:0] slot_entry = half_slot ? lookup_phase[23:16] : lookup_phase[7:0];
 // No firmware access reaches the SRAM while the datapath is in reset, and a
 // write is acknowledged at the edge that writes it, so the register file
-// can tell a write that landed from one that the reset stopped.
-wire fw_issue = fw_req & rst_half_n & ~slot_lookup & ~fw_pending & ~fw_ack;
+// can tell a write that landed from one that the reset stopped. The firmware
+// side reads the reset only as datapath_live, the register that the register
+// file's answer also reads, because rst_half_n asserts between edges.
+wire fw_issue = fw_req & datapath_live & ~slot_lookup & ~fw_pending & ~fw_ack;
 
 assign ram_enable = slot_lookup | fw_issue;
 assign ram_write_enable = fw_issue & fw_write;
@@ -67,7 +70,7 @@ assign ram_write_data = fw_wdata;
 // FIRMWARE RESPONSE
 
 always @(posedge clk_half) begin
-    if (!rst_half_n) begin
+    if (!datapath_live) begin
         fw_pending <= 1'b0;
         fw_read_pending <= 1'b0;
         fw_ack <= 1'b0;

@@ -335,12 +335,12 @@ The top's block timer pulses ``cfg_capture`` for one ``clk_half`` cycle every
 ``BLOCK_PERIOD`` cycles (reset value 200), to all eight lanes at once. The
 first pulse comes ``BLOCK_PERIOD`` cycles after the datapath reset is released
 in ``clk_half``, and a period written below the timer's current count ends the
-round at once. A lane
-that runs and whose capture buffer is empty arms on that pulse. Lanes that
-start on the same pulse are identical and finish on the same cycle, so the four
-lanes of a carrier deliver their tone phases together and the combiner issues
-one set of errors per pulse. A lane that is still busy with the previous block
-when the pulse comes skips that pulse and does not capture.
+round at once. A lane that runs and whose capture buffer is empty arms on that
+pulse. Lanes of a carrier that start on the same pulse see the same
+``sample_valid`` and finish on the same cycle. They deliver their tone phases
+together, and the combiner issues one set of errors per pulse. A lane whose
+capture buffer still holds a block, or is still filling, when the pulse comes
+skips that pulse.
 
 Capture
 -------
@@ -351,7 +351,9 @@ the capture unit starts at the first ``clk_core`` cycle in which
 ``sample_valid`` is 1, and takes that word and the next seven words for which
 ``sample_valid`` is 1. The block is x[0] to x[127] in arrival order. Words with
 ``sample_valid`` at 0 are skipped. Samples that arrive while the unit is not
-armed are not captured.
+armed are not captured. An armed lane can take the word sampled at the second
+``clk_core`` edge after the ``clk_half`` edge that takes ``cfg_capture``, and
+no earlier word.
 
 The full buffer is handed to ``clk_half``. The transform loads it in one cycle
 as soon as it is idle, and the buffer is then free.
@@ -516,8 +518,11 @@ one to drain, since its operands may be the previous pass's last results.
 The butterfly pipeline has L = 4 registered stages (operand multiplexer,
 multiply, add and round, butterfly sum), and ``d`` is written on the following
 edge. The engine is busy for the first four rows of the table, and the next
-block loads in the first idle cycle. The busy times below were measured in
-simulation of ``lane_transform`` at each value, and agree with the table.
+block loads in the first idle cycle. A block that waits in the buffer takes
+no hand-off, so blocks run back to back every 386, 210, 174 or 154
+``clk_half`` cycles at ``BUTTERFLIES`` = 1 to 4. The busy times below are
+those of an isolated block. They were measured in simulation of
+``lane_transform`` at each value, and agree with the table.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +535,8 @@ simulation of ``lane_transform`` at each value, and agree with the table.
      - no, skips every other capture pulse
    * - 2
      - 213
-     - no, skips every other capture pulse
+     - no, skips a pulse whenever a block still waits in the buffer (about one
+       in 21 at 200)
    * - 3
      - 177
      - yes
@@ -584,9 +590,9 @@ Combiner
 
 The combiner of carrier c serves lanes 4c to 4c+3. It takes each lane's
 ``tone_phase`` and ``tone_present`` on ``tone_valid``. A round takes the lanes of the carrier
-whose ``tone_valid`` comes in the same cycle. Lanes that captured on the same
-pulse always deliver together, so a round holds every running lane. The lanes
-that take part are those of the round whose tone is present, n of them. Let p_r be the phase
+whose ``tone_valid`` comes in the same cycle. Lanes of a carrier that
+captured on the same pulse deliver together. The lanes that take part are
+those of the round whose tone is present, n of them. Let p_r be the phase
 of the lowest-numbered present lane. With wrap() the 16-bit signed difference::
 
    d_i = wrap(p_i - p_r)                    for every present lane
@@ -632,19 +638,23 @@ sums of bin ``bin`` in bank ``bank``.
 Each bin of a block is read, added and written back over three ``clk_half``
 cycles, one bin a cycle in a pipeline. A bin of the first block of a bank is
 written without reading. After reset bank 1 is filled and bank 0 reads as
-frozen. The bank state changes with the write of bin 63 of a block. After ``BANK_BLOCKS`` blocks (1 to 255) the bank is
-frozen, the other bank becomes active, and ``LANE_BANK`` records the frozen
-bank and counts the swap. With 8-bit samples a bin's power is at most 32,768
-after its shift and a tone field at most 32,767 in magnitude, so a bank of up
-to 32 blocks never saturates (the power field holds 1,048,575). Longer banks
-can saturate, and a saturated field stays at its limit until the bank is
-cleared.
+frozen. The bank state changes with the write of bin 63 of a block. After
+``BANK_BLOCKS`` blocks (1 to 255) the bank is frozen, the other bank becomes
+active, and ``LANE_BANK`` records the frozen bank and counts the swap. A bank
+also swaps at the end of its next block when ``BANK_BLOCKS`` is written at or
+below the number of blocks that it already holds.
+
+With 8-bit samples a bin's power is at most 32,768 after its shift and a tone
+field at most 32,767 in magnitude, so a bank of up to 31 blocks never
+saturates. The power field holds 1,048,575, one less than 32 blocks of
+full-scale power. Longer banks can saturate, and a saturated field stays at
+its limit until the bank is cleared.
 
 Firmware reads words of the frozen bank. The accumulator's read wins, and a
 firmware read waits for a cycle in which the accumulator does not read, at most
 64 cycles. A read that straddles a swap returns the word of the bank that was
 frozen when the read was served. Firmware detects a swap by reading
-``BANK_STATUS`` before and after.
+``LANE_BANK`` before and after.
 
 Tap-set lookup
 --------------

@@ -54,7 +54,8 @@ Top ports
      - 8
      - ``clk_core``
      - south
-     - bit i qualifies lane i's word
+     - bit i qualifies lane i's word, and the four bits of a carrier must be
+       equal
    * - ``tapset_taps``
      - out
      - 512
@@ -251,7 +252,8 @@ Registers
      - 0
      - lane i's count of saved states, 0 to 64
 
-The ``LANE_*`` registers and ``LANE_STATUS`` bits 15:8 and 23:16 belong to the
+Bits outside the listed fields read 0, and writes to them are ignored. The
+``LANE_*`` registers and ``LANE_STATUS`` bits 15:8 and 23:16 belong to the
 datapath: they reset with ``rst_n``, and while it is asserted they answer
 SLVERR. ``LANE_STATUS`` bits 7:0 read 1 for a lane that is idle, one
 ``clk_half`` cycle after the lane reports it. The clamps of ``BLOCK_PERIOD``
@@ -388,17 +390,6 @@ the old word or the new one. It never holds a mix of the two, because the
 lookup writes the whole 64-bit word at one edge from request fields that were
 loaded together. Note that the cleared half 0 is also what a later write of
 half 1 alone will use (Memory windows).
-
-Release 1.0 (commit 07589b8) broke the second rule for a tap-set write. Its
-lookup could still write the SRAM in the ``clk_half`` cycle in which ``rst_n``
-asserted, and acknowledged a write one cycle after writing it, while the
-register file answered SLVERR to every access that was waiting at the reset. A
-tap-set write that ``rst_n`` met in the three ``clk_half`` cycles from its
-request reaching the lookup to its response was therefore written and yet
-answered SLVERR. Release 1.1 removes this. The lookup issues no firmware access
-in reset and acknowledges a write at the edge that writes it, and the register
-file answers OKAY to a write acknowledged before the reset. A tap-set write is
-answered one ``clk_half`` cycle sooner as a result.
 
 Lane ports
 ==========

@@ -99,13 +99,12 @@ asserted, and until the third ``clk_half`` edge after its release, the
 three ready outputs of the register port stay low. Neither reset alone
 changes the divided clocks. In shift the tester holds both resets high.
 
-From release 1.1 a register-port write answered OKAY has landed and one
-answered SLVERR has had no effect, also when ``rst_n`` meets a tap-set write
-on its way to the SRAM. A read answered SLVERR returns 0. When
-``s_axi_aresetn`` drops an access, no response is given and a tap-set entry
-then holds either the old or the new word, so firmware should read it back or
-write it again. The interface description gives the outcome for each step of
-an access. Release 1.0 could answer SLVERR to a tap-set write that had landed.
+A register-port write answered OKAY has landed and one answered SLVERR has
+had no effect, also when ``rst_n`` meets a tap-set write on its way to the
+SRAM. A read answered SLVERR returns 0. When ``s_axi_aresetn`` drops an
+access, no response is given and a tap-set entry then holds either the old or
+the new word, so firmware should read it back or write it again. The
+interface description gives the outcome for each step of an access.
 
 Port budgets
 ============
@@ -144,7 +143,9 @@ top's 5,858 flops. In R13 30 chains hold 1,440 flops and
 chains 15 and 31 hold 1,441, against a limit of 1,500. Low-transparent
 lockup latches on the launching clock join every change of clock. There
 are 7 in each lane and 65 at the top, 32 of them behind the lane segments
-and 33 at clock changes within the top's segments.
+and 33 at clock changes within the top's segments. The ten flops of the
+reset synchronizers are on no chain, because the kit has no scan flop with an
+asynchronous pin.
 
 In shift ``test_mode`` is 1, which selects ``scan_clk`` at the test
 multiplexer and holds every clock gate open, so every register runs on
@@ -156,13 +157,12 @@ budget above. In functional operation ``test_mode``, ``scan_en`` and
 Spare cells
 ===========
 
-From release 1.2 the top carries spare cells for metal-only changes. They
-stand in 47 clusters of nine cells, 423 cells in all, on a 48 um grid over
-the top's rows. A grid point that falls on a lane or an SRAM moves along its
-row or column to the nearest free row, up to 24 um, or is dropped. In R16
-every top register lies within 31.4 um of a cluster at global placement.
-The lanes have no spare cells, because the lane was not rebuilt for
-release 1.2.
+The top carries spare cells for metal-only changes. They stand in 47
+clusters of nine cells, 423 cells in all, on a 48 um grid over the top's
+rows. A grid point that falls on a lane or an SRAM moves along its row or
+column to the nearest free row, up to 24 um, or is dropped. In R16 every top
+register lies within 31.4 um of a cluster at global placement. The lanes have
+no spare cells.
 
 .. list-table::
    :header-rows: 1

@@ -91,7 +91,7 @@ reason = "asynchronous resets from outside, each taken through a two-stage synch
 scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
-reason = "the tester holds both resets high through shift, and the synchronizer stages are ordinary chain registers on scan_clk"
+reason = "the tester holds both resets high through shift"
 
 # POWER
 

@@ -204,6 +204,9 @@ set explained {
     s_axi_araddr[1] "registers are 32-bit words, so the two low address bits are never read"
     s_axi_awaddr[0] "registers are 32-bit words, so the two low address bits are never read"
     s_axi_awaddr[1] "registers are 32-bit words, so the two low address bits are never read"
+    u_clkgen.u_sync_half_live.first_stage$_DFF_P_/D "rst_n into a level synchronizer, asynchronous to every clock and bounded by the reset ports' max delay"
+    u_clkgen.u_sync_core_live.first_stage$_DFF_P_/D "rst_n into a level synchronizer, asynchronous to every clock and bounded by the reset ports' max delay"
+    u_clkgen.u_sync_axi_core_live.first_stage$_DFF_P_/D "s_axi_aresetn into a level synchronizer, asynchronous to every clock and bounded by the reset ports' max delay"
 }
 
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints }

@@ -142,6 +142,7 @@ module skew_tracker_tb;
       "resets":    test_resets();
       "tapset":    test_tapset();
       "limits":    test_limits();
+      "read_stream": test_read_stream();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1023,3 +1023,129 @@
       error($sformatf("tap-set write waited %0d clk_half cycles beside lookups, %0d without", longest_wait, base_wait));
     end
   endtask
+
+  // READ IN A WRITE STREAM
+  localparam int STREAM_TIMEOUT = 200;   // clk_half cycles from the read's offer to its data
+  localparam int STREAM_WRITES = 2;      // writes taken and not yet answered
+
+  // The bench drives the channels itself here, because the port must see a
+  // new write in the cycle after it takes one. A read that the port holds
+  // lets at most one more write start ahead of it, so at most two write
+  // responses come from its address handshake to its data.
+  task automatic stream_case(int read_cycle);
+    int cycle;
+    int outstanding;
+    int responses;
+    bit write_offered;
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    bit read_done;
+    bit stopped;
+    logic [31:0] value;
+    logic [31:0] answered;
+    logic [31:0] values [$];
+
+    outstanding = 0;
+    responses = 0;
+    write_offered = 1'b0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    read_taken = 1'b0;
+    read_done = 1'b0;
+    stopped = 1'b0;
+    wait_drive();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+
+    for (cycle = 0; !read_done || write_offered || outstanding > 0; cycle++) begin
+      if (cycle == read_cycle) begin
+        s_axi_araddr = ID_ADDRESS;
+        s_axi_arvalid = 1'b1;
+      end
+      if (!write_offered && outstanding < STREAM_WRITES && !read_done && !stopped) begin
+        value = 32'(100 + random_below(60000));
+        s_axi_awaddr = TONE_THRESHOLD_ADDRESS;
+        s_axi_wdata = value;
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        write_offered = 1'b1;
+        address_taken = 1'b0;
+        data_taken = 1'b0;
+      end
+
+      wait_sample();
+      if (s_axi_arvalid && s_axi_arready === 1'b1) read_taken = 1'b1;
+      if (s_axi_bvalid === 1'b1) begin
+        if (values.size() == 0) begin
+          error("write response in a write stream with no write taken");
+        end else begin
+          answered = values.pop_front();
+          if (s_axi_bresp !== OKAY) error($sformatf("write of 0x%08h to TONE_THRESHOLD in a stream answered %0d", answered, s_axi_bresp));
+          else configuration_written(TONE_THRESHOLD_ADDRESS, answered, 4'hF);
+        end
+        outstanding--;
+        if (read_taken && !read_done) responses++;
+      end
+      if (s_axi_rvalid === 1'b1 && !read_done) begin
+        read_done = 1'b1;
+        if (!read_taken) error("read data in a write stream before the read's address was taken");
+        if (s_axi_rresp !== OKAY || s_axi_rdata !== ID_VALUE) begin
+          error($sformatf("read of ID in a write stream: response %0d data 0x%08h", s_axi_rresp, s_axi_rdata));
+        end
+        if (responses > STREAM_WRITES && !stopped) begin
+          error($sformatf("read of ID offered in cycle %0d of a write stream waited for %0d write responses after its address was taken, at most %0d allowed",
+                          read_cycle, responses, STREAM_WRITES));
+        end
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) address_taken = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) data_taken = 1'b1;
+
+      wait_drive();
+      if (read_taken) s_axi_arvalid = 1'b0;
+      if (address_taken) s_axi_awvalid = 1'b0;
+      if (data_taken) s_axi_wvalid = 1'b0;
+      if (write_offered && address_taken && data_taken) begin
+        write_offered = 1'b0;
+        outstanding++;
+        values.push_back(value);
+      end
+
+      // The stream stops when the read starves, so that the port can drain.
+      if (!read_done && !stopped && cycle - read_cycle >= STREAM_TIMEOUT) begin
+        error($sformatf("read of ID offered in cycle %0d of a write stream has no data after %0d clk_half cycles, %0d write responses since its address was taken",
+                        read_cycle, STREAM_TIMEOUT, responses));
+        stopped = 1'b1;
+      end
+      if (cycle - read_cycle >= STREAM_TIMEOUT + TRANSFER_TIMEOUT) begin
+        error("the register port did not drain after a write stream");
+        break;
+      end
+    end
+
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    note($sformatf("read offered in cycle %0d of a write stream: %0d write responses from its address to its data",
+                   read_cycle, responses));
+  endtask
+
+  task automatic test_read_stream();
+    initial_reset();
+
+    // a read offered with the first write, then at random points
+    stream_case(0);
+    for (int trial = 0; trial < 7; trial++) begin
+      wait_half_cycles(4);
+      stream_case(1 + random_below(20));
+    end
+
+    // the last write landed, then the reset value again
+    read_expect(TONE_THRESHOLD_ADDRESS, configuration_value(TONE_THRESHOLD_ADDRESS), 32'hFFFF_FFFF, OKAY,
+                "TONE_THRESHOLD after the write streams");
+    register_write(TONE_THRESHOLD_ADDRESS, 32'd16);
+    read_expect(TONE_THRESHOLD_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "TONE_THRESHOLD restored");
+  endtask

@@ -143,6 +143,7 @@ module skew_tracker_tb;
       "tapset":    test_tapset();
       "limits":    test_limits();
       "read_stream": test_read_stream();
+      "sram_edges":  test_sram_edges();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
 

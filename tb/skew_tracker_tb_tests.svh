@@ -1149,3 +1149,83 @@
     register_write(TONE_THRESHOLD_ADDRESS, 32'd16);
     read_expect(TONE_THRESHOLD_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "TONE_THRESHOLD restored");
   endtask
+
+  // SRAM PINS AT A DATAPATH RESET
+  int sram_pin_changes = 0;              // changes that the SRAM pin checker passed
+
+  // rst_n alone asserted in a chosen clk_core cycle of a firmware read of a
+  // memory window (0 accumulator, 1 tap set, 2 state). Cycle 0 is the one in
+  // which the bench raises the read's address. The lanes never run in this
+  // test, so a read served OKAY must return what a later read returns.
+  task automatic window_read_case(int window, int cycle, output int length);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [1:0] response;
+    logic [1:0] again_response;
+    bit aborted;
+    bit again_aborted;
+    string what;
+    case (window)
+      0: address = accumulator_address(random_below(8), random_below(64), random_below(2));
+      1: address = tapset_address(random_below(4), random_below(256), random_below(2));
+      default: address = state_address(random_below(8), random_below(64), random_below(2));
+    endcase
+    what = (cycle < 0) ? $sformatf("read of 0x%04h", address)
+                       : $sformatf("rst_n in cycle %0d of a read of 0x%04h", cycle, address);
+    length = 0;
+    fork
+      datapath_read(address, data, response, aborted);
+      begin
+        wait (s_axi_arvalid === 1'b1);
+        if (cycle < 0) begin
+          while (s_axi_arvalid === 1'b1 || read_busy) begin
+            @(posedge clk_core);
+            length++;
+          end
+        end else begin
+          repeat (cycle) @(posedge clk_core);
+          reset_assert(1'b1, 1'b0);
+          reset_release(1'b1, 1'b0, RESET_CYCLES);
+        end
+      end
+    join
+    if (cycle >= 0) first_access(1'b1, 1'b0);
+    if (aborted) return;
+
+    if (response === SLVERR && data !== 32'h0) begin
+      error($sformatf("%s: answered SLVERR with data 0x%08h", what, data));
+    end else if (response === OKAY) begin
+      datapath_read(address, again, again_response, again_aborted);
+      if (!again_aborted && again_response === OKAY && again !== data) begin
+        error($sformatf("%s: returned 0x%08h, read again 0x%08h", what, data, again));
+      end
+    end
+  endtask
+
+  task automatic test_sram_edges();
+    int length;
+    int ignored;
+    initial_reset();
+
+    // each clk_core cycle of a tap-set write
+    handover_case(1'b0, 1'b0, -1, length);
+    note($sformatf("a tap-set second half takes %0d clk_core cycles from its address", length));
+    for (int cycle = 0; cycle <= length; cycle++) begin
+      handover_case(1'b1, 1'b0, cycle, ignored);
+      wait_half_cycles(4 + random_below(4));
+    end
+
+    // each clk_core cycle of a read of each memory window
+    for (int window = 0; window < 3; window++) begin
+      window_read_case(window, -1, length);
+      note($sformatf("a read of memory window %0d takes %0d clk_core cycles from its address", window, length));
+      for (int cycle = 0; cycle <= length; cycle++) begin
+        window_read_case(window, cycle, ignored);
+        wait_half_cycles(4 + random_below(4));
+      end
+    end
+
+    if (sram_pin_changes == 0) error("the SRAM pin checker saw no pin change");
+    note($sformatf("SRAM pin checker: %0d changes just after an edge", sram_pin_changes));
+  endtask

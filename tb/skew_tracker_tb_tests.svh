@@ -328,6 +328,9 @@
     read_expect(LOOP_GAIN_ADDRESS, 32'h0000_0A04, 32'hFFFF_FFFF, OKAY, "LOOP_GAIN after s_axi_aresetn");
     read_expect(RELOAD_DEPTH_ADDRESS, 32'd0, 32'hFFFF_FFFF, OKAY, "RELOAD_DEPTH after s_axi_aresetn");
     read_expect(BANK_BLOCKS_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "BANK_BLOCKS after s_axi_aresetn");
+
+    // a read held behind a stream of writes
+    read_stream_cases();
   endtask
 
   // SPECTRUM
@@ -961,6 +964,10 @@
                    phase_loads, phase_breaks));
     note($sformatf("writes hit by a reset: %0d served, %0d refused (%0d after the address was taken), %0d dropped with the port",
                    handover_served, handover_refused, handover_refused_late, handover_dropped));
+
+    // rst_n alone in each clk_core cycle of a tap-set write and of a read of
+    // each memory window, with every SRAM pin judged by its model
+    sram_edge_cases();
   endtask
 
   // TAP SETS
@@ -1133,9 +1140,7 @@
                    read_cycle, responses));
   endtask
 
-  task automatic test_read_stream();
-    initial_reset();
-
+  task automatic read_stream_cases();
     // a read offered with the first write, then at random points
     stream_case(0);
     for (int trial = 0; trial < 7; trial++) begin
@@ -1150,9 +1155,15 @@
     read_expect(TONE_THRESHOLD_ADDRESS, 32'd16, 32'hFFFF_FFFF, OKAY, "TONE_THRESHOLD restored");
   endtask
 
-  // SRAM PINS AT A DATAPATH RESET
-  int sram_pin_changes = 0;              // changes that the SRAM pin checker passed
+  task automatic test_read_stream();
+    initial_reset();
+    read_stream_cases();
+  endtask
 
+  // SRAM PINS AT A DATAPATH RESET
+  // The SRAM models assert that every input changes only just after an edge
+  // of its clock, so these cases fail there if a reset reaches a pin between
+  // edges.
   // rst_n alone asserted in a chosen clk_core cycle of a firmware read of a
   // memory window (0 accumulator, 1 tap set, 2 state). Cycle 0 is the one in
   // which the bench raises the read's address. The lanes never run in this
@@ -1203,10 +1214,9 @@
     end
   endtask
 
-  task automatic test_sram_edges();
+  task automatic sram_edge_cases();
     int length;
     int ignored;
-    initial_reset();
 
     // each clk_core cycle of a tap-set write
     handover_case(1'b0, 1'b0, -1, length);
@@ -1225,7 +1235,9 @@
         wait_half_cycles(4 + random_below(4));
       end
     end
+  endtask
 
-    if (sram_pin_changes == 0) error("the SRAM pin checker saw no pin change");
-    note($sformatf("SRAM pin checker: %0d changes just after an edge", sram_pin_changes));
+  task automatic test_sram_edges();
+    initial_reset();
+    sram_edge_cases();
   endtask

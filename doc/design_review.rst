@@ -138,6 +138,49 @@ Second round
        largest error of 7.5 turns.
      - ``test=loop``, case ``spread``
 
+Third round
+===========
+
+These faults were found in the register port after release 1.1, from cases
+worked through the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A read of ``ID`` taken while the master keeps up to two writes of
+       ``TONE_THRESHOLD`` outstanding is never answered: a read started only
+       in a cycle with no complete write held, and the holding registers
+       refill during each transfer.
+     - high
+     - A read that is held when a write starts goes next, so at most one
+       write starts after the port takes a read's address.
+     - ``test=registers``, which ends with reads of ``ID`` offered with the
+       first write and 1 to 20 cycles into such streams: at most two write
+       responses between a read's address and its data
+   * - R3-2
+     - ``rst_n`` falling inside the ``clk_half`` cycle in which a lookup
+       writes a tap-set entry drops the SRAM's enable and write enable at once,
+       through ``rst_half_n`` in the lookup's firmware issue. In silicon the
+       entry can then hold neither word, or be written while the answer is
+       SLVERR, and the register file, which read ``rst_half_n`` in several
+       registers, can leave an access without a response.
+     - high
+     - ``rst_n`` reaches the register file and the lookups' firmware side only
+       as one register of ``clk_half`` (a level synchronizer). Every other
+       register that no reset clears reads the resets through a level
+       synchronizer too.
+     - ``test=resets``, which ends with ``rst_n`` alone asserted in each
+       ``clk_core`` cycle of a tap-set write and of a read of each memory
+       window; the SRAM models assert in every run that each input changes
+       only just after an edge of its clock
+
 Weaknesses found by verification
 ================================
 
@@ -256,9 +299,3 @@ simulation. None changes a specified output, and each stays listed.
   cycles 7 to 12 of the handover on every seed tried, and on the patched RTL
   it passes. The interface description gives the outcome of every access
   step at each reset.
-- ``rst_n`` asserts the synchronizers' outputs asynchronously, so a reset
-  that arrives within the setup window of a ``clk_half`` edge can reach a
-  tap-set SRAM's enable and the lookup's ``fw_ack`` on different sides of
-  that edge. Such a write could then land and still be answered SLVERR. The
-  same window applies to every register that ``rst_half_n`` resets, and the
-  bench, which asserts resets between edges, cannot show it.

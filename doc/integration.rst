@@ -81,9 +81,12 @@ Resets
 
 Both resets are asynchronous and active low. Each passes a two-stage
 synchronizer in every domain that it resets, with asynchronous assertion
-and synchronous release, so ``clk_core`` must run through the reset. The
-constraints bound each reset to one ``clk_core`` period from its pin to
-every synchronizer.
+and synchronous release, so ``clk_core`` must run through the reset.
+Registers that no reset clears (the register file's decisions, the tap-set
+lookups' firmware side, the phase counter and the lane gates) see the resets
+through level synchronizers without an asynchronous pin, so no SRAM pin
+changes between edges when a reset asserts. The constraints bound each reset
+to one ``clk_core`` period from its pin to every synchronizer.
 
 .. csv-table::
    :header: "reset", "minimum length", "clears", "leaves alone"
@@ -143,9 +146,11 @@ top's 5,858 flops. In R13 30 chains hold 1,440 flops and
 chains 15 and 31 hold 1,441, against a limit of 1,500. Low-transparent
 lockup latches on the launching clock join every change of clock. There
 are 7 in each lane and 65 at the top, 32 of them behind the lane segments
-and 33 at clock changes within the top's segments. The ten flops of the
-reset synchronizers are on no chain, because the kit has no scan flop with an
-asynchronous pin.
+and 33 at clock changes within the top's segments. The eight flops of the
+four reset synchronizers are on no chain, because the kit has no scan flop with
+an asynchronous pin. The eight flops of the four level synchronizers, which
+sample the resets, are kept off the chains too, so that no chain ends on a
+synchronizer's first stage.
 
 In shift ``test_mode`` is 1, which selects ``scan_clk`` at the test
 multiplexer and holds every clock gate open, so every register runs on

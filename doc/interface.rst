@@ -150,8 +150,12 @@ AXI4-Lite slave
 
 The port serves one transfer at a time. A write needs its address and its data,
 which may come in either order or together. When a read and a write are both
-waiting in the same cycle, the write is served first, so a read of the same
-address returns the written value. Addresses are byte addresses of 32-bit
+held as the port starts its next transfer, the write starts first, so a read of
+the same address returns the written value. A read that is held when a write
+starts goes next. After the port takes a read's address, at most one write
+therefore starts before the read, and at most two write responses (the write
+under way and one more) come between the read's address handshake and its
+data. Addresses are byte addresses of 32-bit
 words; the low two bits are ignored. Responses are OKAY (0) or SLVERR (2).
 A write to a register honours ``s_axi_wstrb`` byte by byte. A write to a
 tap-set word needs all four strobes, or it is answered SLVERR and has no effect.
@@ -320,8 +324,10 @@ Where requests meet
      - reload read, save write, firmware read
      - reload, then saves lowest lane first, then firmware
    * - register
-     - write and read in the same cycle
-     - the write first
+     - write and read held at the same start of a transfer, or a read held
+       behind a stream of writes
+     - the write first; a read that is held when a write starts goes next, so
+       at most one write starts after the port takes a read's address
    * - lane error or state load
      - a strobe for a stopped lane
      - held by the top and delivered in the first ``clk_quarter`` cycle after
@@ -344,10 +350,16 @@ three rules:
 - a write answered SLVERR has had no effect
 - a read answered SLVERR returns 0
 
-``rst_n`` reaches the register file and the units at once when it asserts, and
-at the second ``clk_half`` edge after it is released (the plan, Resets). A
-datapath access below is one to a ``LANE_*`` register, to ``LANE_STATUS`` or to
-a memory window. The other registers do not see ``rst_n``.
+The register file and the tap-set lookups' firmware side see ``rst_n`` only
+through a two-stage synchronizer on ``clk_half``, as one register, so a
+lookup's SRAM write, its acknowledge and the answer all change at the same
+edge. That register falls at the second ``clk_half`` edge after ``rst_n``
+asserts and rises at the second ``clk_half`` edge after it is released, or one
+edge later where ``rst_n`` changes within a flop's setup window. An access
+whose address is taken after ``rst_n`` asserts executes at the third
+``clk_half`` edge or later, so it sees the reset. A datapath access below is
+one to a ``LANE_*`` register, to ``LANE_STATUS`` or to a memory window. The
+other registers do not see ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +383,8 @@ a memory window. The other registers do not see ``rst_n``.
    * - waiting for the unit
      - A tap-set write that its lookup acknowledged before the reset was written
        at that edge, and is answered OKAY. Every other access is answered
-       SLVERR. The lookup issues no SRAM access in reset, so a write among these
-       has not reached the SRAM.
+       SLVERR. The lookup issues no firmware SRAM access while the synchronized
+       reset is asserted, so a write among these has not reached the SRAM.
      - The request stays with the unit until it is acknowledged, so a tap-set
        write lands. No response is given.
      - No response is given. A tap-set write has landed if its lookup wrote it

@@ -249,7 +249,9 @@ time, but its end always can.
 
 There are nine gate sites: one above each lane, holding that lane's three gates,
 and one for the top's own logic. A lane's gates are open while the lane runs,
-while it has not yet reported idle, and while its domain is in reset. A gate
+while it has not yet reported idle, and while its domain is in reset (seen
+through a level synchronizer, from two ``clk_core`` cycles after the reset
+asserts to two cycles after the last domain is released). A gate
 enable can stop a clock but never moves its phase, so a lane restarts in phase.
 
 Resets
@@ -260,7 +262,14 @@ tap-set lookups, state recovery and the block timer. ``s_axi_aresetn`` resets
 the register port and the register file. Both are asynchronous inputs. Each
 passes through a two-stage synchronizer in every domain that it resets, with
 asynchronous assertion and synchronous release. Every other register resets
-synchronously.
+synchronously. A register that no reset clears never reads a reset
+synchronizer's output, whose assertion comes between edges. It reads the
+reset through a level synchronizer of its own clock (two flops without an
+asynchronous pin) instead. The register file and the tap-set lookups' firmware
+side read ``rst_n`` as one such register on ``clk_half``, and the phase counter
+and the lane gates read the resets through such registers on ``clk_core``. So
+every SRAM pin and every such register changes only just after an edge of its
+own clock.
 
 .. list-table::
    :header-rows: 1
@@ -287,11 +296,11 @@ synchronously.
 
 The 32 cycles cover the assertion reaching every domain through its
 synchronizer, at least two edges of ``clk_quarter`` with the reset active, and
-the deepest pipeline (the combiner, four ``clk_quarter`` stages). While
-``rst_n`` is asserted, and until its synchronized release has reached
-``clk_half``, the register port answers every access to a datapath resource
-(accumulator, tap-set and state SRAMs, the lane status registers) with SLVERR
-and no effect. While ``s_axi_aresetn`` is asserted, and until the third ``clk_half`` edge
+the deepest pipeline (the combiner, four ``clk_quarter`` stages). An access
+to a datapath resource (accumulator, tap-set and state SRAMs, the lane status
+registers) whose address is taken while ``rst_n`` is asserted, or before its
+synchronized release has reached ``clk_half``, is answered SLVERR and has no
+effect. While ``s_axi_aresetn`` is asserted, and until the third ``clk_half`` edge
 after its release, the register port holds ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` low.
 

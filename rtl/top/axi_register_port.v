@@ -58,7 +58,7 @@ wire ar_accept = s_axi_arvalid & s_axi_arready;
 
 // A write waits once both its address and its data are held. A write goes
 // ahead of a read held at the same decision, and a read that was held when a
-// write started goes next, so a stream of writes delays a read by one write.
+// write started goes next, so at most one write starts after a read is held.
 wire write_ready = aw_full & w_full;
 wire read_first = ar_full & (read_turn | ~write_ready);
 wire write_start = ~busy & write_ready & ~read_first;

@@ -23,7 +23,7 @@ always @(posedge clk) begin
 end
 
 // PIN TIMING
-// Every input may change only just after a rising edge of clk, so that no
+// Every pin may change only just after a rising edge of clk, so that no
 // setup or hold window of the macro is met. A change is judged 1 ps later,
 // so that an edge in the same time step counts whichever is evaluated first.
 realtime edge_time = -1.0;
@@ -38,7 +38,7 @@ always @(ce_in or we_in or addr_in or wd_in) begin
     #0.001;
     if (edge_time >= 0.0) begin
         assert (edge_time <= change_time && change_time - edge_time <= 0.010)
-        else $error("%m: an input changed at %0.3f ns, away from the rising edge of clk at %0.3f ns",
+        else $error("%m: a pin changed at %0.3f ns, away from the rising edge of clk at %0.3f ns",
                     change_time, edge_time);
     end
 end

@@ -30,7 +30,7 @@ always @(posedge wclk) begin
 end
 
 // PIN TIMING
-// Every input may change only just after a rising edge of its port's clock,
+// Every pin may change only just after a rising edge of its port's clock,
 // so that no setup or hold window of the macro is met. A change is judged
 // 1 ps later, so that an edge in the same time step counts whichever is
 // evaluated first.
@@ -52,7 +52,7 @@ always @(ren_in or raddr_in) begin
     #0.001;
     if (read_edge_time >= 0.0) begin
         assert (read_edge_time <= read_change_time && read_change_time - read_edge_time <= 0.010)
-        else $error("%m: a read input changed at %0.3f ns, away from the rising edge of rclk at %0.3f ns",
+        else $error("%m: a read pin changed at %0.3f ns, away from the rising edge of rclk at %0.3f ns",
                     read_change_time, read_edge_time);
     end
 end
@@ -62,7 +62,7 @@ always @(wen_in or waddr_in or wdata_in or wmask_in) begin
     #0.001;
     if (write_edge_time >= 0.0) begin
         assert (write_edge_time <= write_change_time && write_change_time - write_edge_time <= 0.010)
-        else $error("%m: a write input changed at %0.3f ns, away from the rising edge of wclk at %0.3f ns",
+        else $error("%m: a write pin changed at %0.3f ns, away from the rising edge of wclk at %0.3f ns",
                     write_change_time, write_edge_time);
     end
 end

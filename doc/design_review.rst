@@ -225,6 +225,14 @@ simulation. None changes a specified output, and each stays listed.
     The lane's outputs in all twelve runs matched the unmutated lane's
     cycle for cycle. The argument rests on consecutive bins, which the lane
     has at ``BUTTERFLIES`` = 3 as built.
+- A mutant that clears a tap-set lookup's ``fw_pending`` while the datapath
+  is live survives the top's run. The register only keeps a firmware read
+  from being issued again in the next free slot. Without it the SRAM reads the
+  same entry twice, ``fw_rdata`` takes the same word a cycle later, and the
+  second acknowledge comes after the register file has answered, when it
+  waits for no unit. A write is acknowledged at the edge that writes it, so
+  it is never issued twice. As far as we traced it, no output of the block
+  changes, so we found no test at the ports that can catch it.
 - The ``spectrum`` run skipped a lane whose bank swapped during its reads and
   never bounded the swap count from above, so a bank that swapped after every
   block went unchecked. ``LANE_BANK`` was checked after ``rst_n`` only at

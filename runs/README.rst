@@ -257,6 +257,17 @@ and is an estimate. Records of the runs follow the table.
      - 0
      - 23,845 synthesized, 29,306 placed and 423 spares
      - 4,332 (cells and spares, without macros)
+   * - R17
+     - top, register port mend
+     - whole sign-off with ``--record`` from a clean checkout of 7757162,
+       PASS; lane rebuilt unchanged, PASS
+     - +58.3
+     - 0
+     - +1.6
+     - 65 edges after global routing, all with free tracks
+     - 0
+     - 23,286 synthesized, 28,943 placed and 423 spares
+     - 4,308 (cells and spares, without macros)
 
 
 RTL freeze
@@ -311,3 +322,6 @@ Records
 - ``r16_new_base.rst``: the new base with the tap-set write fix in its RTL,
   the trace of every cell that the top's flow adds, the fix of each class,
   the spare cells, and the whole sign-off of the new base.
+- ``r17_register_port.rst``: the read held behind writes and the datapath
+  reset seen between edges, their tests, the top laid out again, and the
+  whole sign-off and CI of the mended RTL.

@@ -21,19 +21,19 @@ skew_tracker,bench_idle_end_ns,6379.41
 skew_tracker,bench_idle_start_ns,5065.94
 skew_tracker,bench_measure_end_ns,4677.24
 skew_tracker,bench_measure_start_ns,1421.63
-skew_tracker,cell_area_um2,4331.78
+skew_tracker,cell_area_um2,4307.59
 skew_tracker,core_area_um2,105160
 skew_tracker,die_area_um2,106671
 skew_tracker,die_aspect,2.07377
-skew_tracker,excepted_endpoints,120
+skew_tracker,excepted_endpoints,124
 skew_tracker,exceptions,11
-skew_tracker,hold_slack_ns,0.002167
+skew_tracker,hold_slack_ns,0.001637
 skew_tracker,max_delays_ns,0.6757
 skew_tracker,multicycles,7
 skew_tracker,period_ns,0.6757
-skew_tracker,power_mw,183.686
-skew_tracker,setup_slack_ns,0.037835
-skew_tracker,standard_cell_power_mw,8.68681
-skew_tracker,synth_cells,23845
-skew_tracker,timed_endpoints,37202
-skew_tracker,wire_length_um,490298
+skew_tracker,power_mw,183.677
+skew_tracker,setup_slack_ns,0.058323
+skew_tracker,standard_cell_power_mw,8.68035
+skew_tracker,synth_cells,23286
+skew_tracker,timed_endpoints,37217
+skew_tracker,wire_length_um,496050

@@ -12,9 +12,11 @@ routes on M1 to M7 and takes its supply on M9. Ports and registers are in
 the interface description and the behaviour is in the plan.
 
 We give here what the chip team needs to place, feed and time the block.
-Every figure names the run that made it. R12 is the clean build of
-``07589b8`` with its whole sign-off and release runs, and R13 the clean
-build of ``1b53ffc`` with its whole sign-off runs.
+Every figure names the run that made it. R13 is the clean build of
+``1b53ffc`` with its whole sign-off runs, and R17 the clean build of
+``7757162``, with the register port's mend, and its whole sign-off runs.
+The lane of R17 is rebuilt from the RTL and flow of R13, and its sign-off
+figures repeat R13's.
 
 Clocks
 ======
@@ -34,20 +36,19 @@ three above each lane and three for the top. Insertion counts from the pin
 to the register clock pins, with both levels' extracted wires.
 
 .. csv-table::
-   :header: "figure (ps)", "limit", "R13, SS", "R13, FF"
+   :header: "figure (ps)", "limit", "R17, SS", "R17, FF"
 
-   "insertion, ``clk_core``", "650", "500.7", "297.4"
-   "insertion, ``clk_half``", "765", "554.1", "325.6"
-   "insertion, ``clk_quarter``", "765", "514.7", "303.0"
-   "skew across the block, core / half / quarter", "120", "11.8 / 67.5 / 29.9", "8.5 / 43.1 / 24.5"
-   "24 lane clock pins within", "20", "8.5", "4.6"
-   "cross-clock register pairs, worst", "120", "43.7", "27.7"
+   "insertion, ``clk_core``", "650", "505.9", "300.4"
+   "insertion, ``clk_half``", "765", "573.8", "352.7"
+   "insertion, ``clk_quarter``", "765", "536.7", "316.6"
+   "skew across the block, core / half / quarter", "120", "13.1 / 82.7 / 52.1", "10.3 / 66.8 / 37.7"
+   "24 lane clock pins within", "20", "11.8", "6.9"
+   "cross-clock register pairs, worst", "120", "46.5", "42.8"
 
-These come from ``make clock-report`` on the build of R13 (a clean
-checkout of ``1b53ffc``), which passed at both corners. The wider
-``clk_half`` spread lies between the top's own ``clk_half`` registers,
-whose mean arrival is 288.8 ps at FF, and the lanes', at 267.2 to 272.1
-ps. The routed top's tree came out later than its estimate, and the pads
+These come from ``make clock-report`` on the build of R17, which passed at
+both corners. The wider ``clk_half`` spread lies between the top's own
+``clk_half`` registers, whose mean arrival is 294.2 ps at FF, and the
+lanes', at 268.8 to 275.1 ps. The routed top's tree came out later than its estimate, and the pads
 in front of its gates can only add delay.
 
 Divided clocks
@@ -269,11 +270,11 @@ both levels with their clock trees and leaves out the 14 SRAMs. At least
    "routed levels of R13, as recorded", "108.92", "12.71", "11.67%", "15%"
    "routed levels of R13, measured again", "108.723", "12.540", "11.53%", "15%"
    "R13 lane and the ECO top of R14", "108.727", "12.539", "11.53%", "15%"
+   "routed levels of R16", "108.580", "12.555", "11.56%", "15%"
+   "routed levels of R17", "108.564", "12.532", "11.54%", "15%"
 
-The R14 figure is the hand-off figure, from ``make idle-power-eco`` on the
-ECO's database. The R13 figure as recorded came from a netlist that a later
-step of the same ``make signoff`` rebuilt. Measured again on the signed-off
-R13 database it is the second row (R14 record).
+The R17 figure, from ``make idle-power`` in its whole run, is the hand-off
+figure.
 
 Partition abstracts
 ===================
@@ -292,27 +293,26 @@ wires.
    "GDS", "merge", "every layout check"
 
 The top's timing on the abstracts and the flat timing across both levels
-(``make flat-timing``) both pass in R13, as below.
+(``make flat-timing``) both pass in R17, as below.
 
 .. csv-table::
    :header: "check", "the top's sign-off on the views", "flat across both levels"
 
-   "setup, SS", "+26.1 ps (R13)", "+4.8 ps (R13)"
-   "hold, FF", "+11.0 ps (R13)", "+10.2 ps (R13)"
+   "setup, SS", "+58.3 ps (R17)", "+34.4 ps (R17)"
+   "hold, FF", "+1.6 ps (R17)", "+3.4 ps (R17)"
 
 The top's sign-off times only its own paths, and a path into a lane only up
 to the lane pin, against the view's arc. The flat run times every path
 whole, with the port budgets counted from the mean arrival over both
 levels. The two readings of a port budget differ where a level's own
-registers arrive away from the whole block's mean. In R11 the register
-port's inputs met hold by 30.5 ps at FF in the top's sign-off and missed
-by 2.4 ps flat, because the top's ``clk_half`` registers arrive about 31 ps
-after the lanes', which set the block's mean. Since R12 the top's ECO pads
-those inputs as if their budget began 35 ps earlier. The worst flat hold
-in R13 lies inside a lane (+10.2 ps), and the worst across a lane pin is a
-sample path (+26.6 ps at FF). The worst flat setup is the ``divider_phase``
-output at +4.8 ps, which the top's own sign-off meets by 56.5 ps, because
-there its port reference shares more of the launch register's clock path.
+registers arrive away from the whole block's mean. The top's ``clk_half``
+registers arrive about 20 ps after the lanes', which set the block's mean,
+so the top's ECO pads the register port's inputs as if their budget began
+35 ps earlier. In R17 the worst flat setup lies inside a lane (+34.4 ps at
+SS), and the worst across a lane pin is a sample path (+56.4 ps). The worst
+flat hold is a write data pin of an accumulator SRAM (+3.4 ps at FF), and
+the worst across a lane pin is a tone product into an accumulator (+9.2 ps
+at FF).
 
 Hand-off views
 ==============
@@ -338,9 +338,9 @@ rules, so the three SPEF files of a level carry the same wires.
 the layout tool, and reads the top's files in the sign-off's own timer
 against the sign-off run's layout, parasitics and copies of the sequential
 libraries. The project's own constraint file, which sources the sign-off's
-procedures, is refused. In R13 the sign-off's timer on the hand-off SDC
+procedures, is refused. In R17 the sign-off's timer on the hand-off SDC
 gives all 12 figures (setup and hold, both modes, three corners) within
-0.43 ps of the sign-off run.
+0.36 ps of the sign-off run.
 
 Two points matter to a team that times the block with these files:
 
@@ -361,10 +361,9 @@ Two points matter to a team that times the block with these files:
 Sign-off state
 ==============
 
-Both levels are signed off in R13, the clean build of ``1b53ffc``: the
+Both levels are signed off in R17, the clean build of ``7757162``: the
 whole sign-off of each gives SIGNOFF PASS in both modes and at every
-corner, and every check of our own passes. R13 differs from R12 only in the
-top's parasitic estimate, and no release run was made on it. Release 1.0
-is ``07589b8`` (R12), whose release runs of both levels passed. What rests
-on estimates is listed under SRAM views, and the known weaknesses are in
-the design review.
+corner, and every check of our own passes. R17 is not a release; releases
+1.0 (``07589b8``) and 1.1 (``5cc9de5``) are listed in the README. What
+rests on estimates is listed under SRAM views, and the known weaknesses
+are in the design review.

@@ -26,7 +26,7 @@ Levels
    * - level
      - module
      - instances
-     - own logic cells as placed (R16)
+     - own logic cells as placed (R17)
      - spare cells
      - synthesized
    * - partition
@@ -38,23 +38,24 @@ Levels
    * - top
      - ``skew_tracker``
      - one
-     - 29,306, plus 14 SRAMs
+     - 28,943, plus 14 SRAMs
      - 423
-     - 23,845
+     - 23,286
 
 Lanes 0 to 3 serve carrier A (X-I, X-Q, Y-I, Y-Q), lanes 4 to 7 carrier B in
 the same order. ``skew_lane`` is hardened once and placed eight times. Its
 parameter ``BUTTERFLIES`` (1 to 4) sets the number of butterfly units.
 
-The sizes are those of the routed databases of runs R13 (lane) and R16
+The sizes are those of the routed databases of runs R13 (lane) and R17
 (top). We count standard cells without tap, filler and decap cells, and
-spare cells apart from logic. The whole block holds 8 x 33,616 + 29,306 =
-298,234 logic cells and 423 spare cells as placed. The first estimate was
+spare cells apart from logic. The whole block holds 8 x 33,616 + 28,943 =
+297,871 logic cells and 423 spare cells as placed. The first estimate was
 about 268,000 (30,000 a lane and 28,000 at the top), so the block came out
-30,234 cells (11%) larger.
+29,871 cells (11%) larger.
 
-The top grows by 5,461 logic cells, or 23%, from synthesis to the routed
-database, against 9% for the lane. ``make trace-buffers`` counts the added
+The top grows by 5,657 logic cells, or 24%, from synthesis to the routed
+database in R17, against 9% for the lane. The table below gives the classes
+of R13 and R16. ``make trace-buffers`` counts the added
 cells on the routed database by instance name and master against the
 synthesized netlist, and fails unless the classes add up to the growth
 exactly. Release 1.1 (R13) grew by 14,595 cells, and the trace of R16

@@ -143,11 +143,11 @@ Scan
 
 The block has 32 chains of muxed-D scan flops. Top chain k runs through
 chain k mod 4 of lane k / 4 (1,257 flops) and then through a share of the
-top's 5,858 flops. In R13 30 chains hold 1,440 flops and
-chains 15 and 31 hold 1,441, against a limit of 1,500. Low-transparent
-lockup latches on the launching clock join every change of clock. There
-are 7 in each lane and 65 at the top, 32 of them behind the lane segments
-and 33 at clock changes within the top's segments. The eight flops of the
+top's 5,859 scan flops. In R17 29 chains hold 1,440 flops and three
+hold 1,441, against a limit of 1,500. Low-transparent lockup latches on
+the launching clock join every change of clock. There are 7 in each lane
+and 60 at the top, 32 of them behind the lane segments and 28 at clock
+changes within the top's segments. The eight flops of the
 four reset synchronizers are on no chain, because the kit has no scan flop with
 an asynchronous pin. The eight flops of the four level synchronizers, which
 sample the resets, are kept off the chains too, so that no chain ends on a

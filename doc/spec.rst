@@ -735,7 +735,8 @@ simulation.
 Test
 ====
 
-Full scan uses muxed-D scan flops. Each lane has four chains, and top chain k
+Full scan uses muxed-D scan flops, with the synchronizer flops left off the
+chains. Each lane has four chains, and top chain k
 runs through chain k mod 4 of lane k / 4 and then through a share of the top's
 flops: 32 chains of at most 1,500 flops. Lockup latches join segments on
 different clocks. The scan ports stand in the RTL, with the outputs tied low

@@ -97,10 +97,11 @@ to one ``clk_core`` period from its pin to every synchronizer.
    "both", "32 ``clk_core`` cycles", "all of the above, and the phase counter is loaded as the joint reset ends", ""
 
 At power-up both resets must be asserted together for at least 32
-``clk_core`` cycles. While ``rst_n`` is asserted the register port answers
-every access to the datapath with SLVERR. While ``s_axi_aresetn`` is
-asserted, and until the third ``clk_half`` edge after its release, the
-three ready outputs of the register port stay low. Neither reset alone
+``clk_core`` cycles. An access to the datapath that executes while the
+register file sees ``rst_n``, from the second ``clk_half`` edge after it
+asserts to the second after its release, is answered SLVERR. While
+``s_axi_aresetn`` is asserted, and until the third ``clk_half`` edge after its
+release, the three ready outputs of the register port stay low. Neither reset alone
 changes the divided clocks. In shift the tester holds both resets high.
 
 A register-port write answered OKAY has landed and one answered SLVERR has

@@ -258,7 +258,8 @@ Registers
 
 Bits outside the listed fields read 0, and writes to them are ignored. The
 ``LANE_*`` registers and ``LANE_STATUS`` bits 15:8 and 23:16 belong to the
-datapath: they reset with ``rst_n``, and while it is asserted they answer
+datapath: they reset with ``rst_n``, and an access to them that executes
+while the register file sees ``rst_n`` (Accesses at a reset) is answered
 SLVERR. ``LANE_STATUS`` bits 7:0 read 1 for a lane that is idle, one
 ``clk_half`` cycle after the lane reports it. The clamps of ``BLOCK_PERIOD``
 and ``BANK_BLOCKS`` act on the field after the byte strobes are applied.
@@ -357,7 +358,8 @@ edge. That register falls at the second ``clk_half`` edge after ``rst_n``
 asserts and rises at the second ``clk_half`` edge after it is released, or one
 edge later where ``rst_n`` changes within a flop's setup window. An access
 whose address is taken after ``rst_n`` asserts executes at the third
-``clk_half`` edge or later, so it sees the reset. A datapath access below is
+``clk_half`` edge or later, so it sees the reset unless it executes after the
+synchronized release. A datapath access below is
 one to a ``LANE_*`` register, to ``LANE_STATUS`` or to a memory window. The
 other registers do not see ``rst_n``.
 

@@ -299,8 +299,9 @@ The 32 cycles cover the assertion reaching every domain through its
 synchronizer, at least two edges of ``clk_quarter`` with the reset active, and
 the deepest pipeline (the combiner, four ``clk_quarter`` stages). An access
 to a datapath resource (accumulator, tap-set and state SRAMs, the lane status
-registers) whose address is taken while ``rst_n`` is asserted, or before its
-synchronized release has reached ``clk_half``, is answered SLVERR and has no
+registers) that executes while the register file sees ``rst_n``, from the
+second ``clk_half`` edge after it asserts to the second after its release
+(interface description, Accesses at a reset), is answered SLVERR and has no
 effect. While ``s_axi_aresetn`` is asserted, and until the third ``clk_half`` edge
 after its release, the register port holds ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` low.

@@ -45,6 +45,8 @@ prove_equal = $(EQCHECK) --config $(1)
 # that the design uses are elaborated.
 sim_libraries = $(addprefix -v ,$(1))
 sim_define = +define+$(1)
+# $(call sim_parameter,NAME=VALUE) sets a parameter of the bench's top.
+sim_parameter = -G $(1)
 SIM_CHECK_OPTIONS = -nospecify --threads 4
 
 # POWER AND LOOP CHECKS

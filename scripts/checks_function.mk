@@ -11,8 +11,8 @@ CHECK_RTL_LIST ?= rtl/files.f
 CHECK_MODELS ?= rtl/models.f
 CHECK_BENCH ?= tb
 
-.PHONY: checks-function four-state scan-shift slvt-share
-checks-function: four-state scan-shift slvt-share
+.PHONY: checks-function four-state lane-spectrum scan-shift slvt-share
+checks-function: four-state lane-spectrum scan-shift slvt-share
 
 # FOUR-STATE RESET
 # A run without the reset must fail, or the check could pass anything.
@@ -28,6 +28,51 @@ four-state:
 	  $(call sim_libraries,$(CELL_MODELS)) +skip_reset > $(CHECKS)/four_state_no_reset.log 2>&1; then \
 	  echo "four-state: a run without reset passed"; exit 1; fi
 	@grep -m1 'FOUR-STATE FAIL' $(CHECKS)/four_state_no_reset.log
+
+# LANE SPECTRUM
+# The bench of the sign-off builds the lane with the configured number of
+# butterfly units only, so this check runs one lane at every value the plan
+# allows. Each bad input is one line of the schedules changed in a copy of the
+# transform, and must fail.
+LANE_SPECTRUM_WORK := $(CHECKS_WORK)/lane_spectrum
+LANE_SPECTRUM_UNITS := 1 2 3 4
+LANE_TRANSFORM := rtl/lane/lane_transform.v
+
+# pass 4 entry 51 at four units moved onto entry 52
+LANE_FAULT_LABEL := s/9'd51: schedule = {3'd4, 4'd1, 6'd14, 6'd30,/9'd52: schedule = {3'd4, 4'd1, 6'd14, 6'd30,/
+# tone product of bin 59 at one unit reading d[60] for d[59]
+LANE_FAULT_OPERAND := s/9'd371: schedule = {3'd7, 4'd6, 6'd5, 6'd59}/9'd371: schedule = {3'd7, 4'd6, 6'd5, 6'd60}/
+
+# $(call lane_spectrum_run,FILE_LIST,UNITS,LOG)
+lane_spectrum_run = $(call simulate,$(1),lane_spectrum_tb,$(CHECK_SEED)) $(SIM_CHECK_OPTIONS) \
+  $(call sim_parameter,BUTTERFLIES=$(2)) +cases=tests/cases > $(3) 2>&1
+
+# $(call lane_fault,NAME,UNITS,SED_VARIABLE)
+define lane_fault
+	mkdir -p $(LANE_SPECTRUM_WORK)/$(1)
+	sed "$($(3))" $(LANE_TRANSFORM) > $(LANE_SPECTRUM_WORK)/$(1)/lane_transform.v
+	test "$$(diff $(LANE_TRANSFORM) $(LANE_SPECTRUM_WORK)/$(1)/lane_transform.v | grep -c '^>')" = 1 \
+	  || { echo "lane-spectrum: bad input $(1) does not apply to $(LANE_TRANSFORM)"; exit 1; }
+	sed 's|^$(LANE_TRANSFORM)$$|$(LANE_SPECTRUM_WORK)/$(1)/lane_transform.v|' $(LANE_SPECTRUM_WORK)/lane.f \
+	  > $(LANE_SPECTRUM_WORK)/$(1).f
+	if $(call lane_spectrum_run,$(LANE_SPECTRUM_WORK)/$(1).f,$(2),$(CHECKS)/lane_spectrum_$(1).log); then \
+	  echo "lane-spectrum: bad input $(1) passed"; exit 1; fi
+	@grep -m1 '^lane-spectrum: FAIL' $(CHECKS)/lane_spectrum_$(1).log | sed 's/^/bad_input $(1) /'
+endef
+
+lane-spectrum:
+	@mkdir -p $(LANE_SPECTRUM_WORK)
+	grep '^rtl/lane/' $(CHECK_RTL_LIST) > $(LANE_SPECTRUM_WORK)/lane.f
+	echo $(CHECK_BENCH)/lane_spectrum_tb.sv >> $(LANE_SPECTRUM_WORK)/lane.f
+	grep -qx '$(LANE_TRANSFORM)' $(LANE_SPECTRUM_WORK)/lane.f
+	$(call lane_fault,moved_label,4,LANE_FAULT_LABEL)
+	$(call lane_fault,changed_operand,1,LANE_FAULT_OPERAND)
+	@for units in $(LANE_SPECTRUM_UNITS); do \
+	  log=$(CHECKS)/lane_spectrum_$$units.log; \
+	  echo "lane-spectrum: BUTTERFLIES=$$units"; \
+	  $(call lane_spectrum_run,$(LANE_SPECTRUM_WORK)/lane.f,$$units,$$log) || { tail -20 $$log; exit 1; }; \
+	  grep '^lane-spectrum: PASS' $$log || { tail -20 $$log; exit 1; }; \
+	done
 
 # SCAN SHIFT
 # The kit's cell models are RVT only, so each routed netlist is copied with

@@ -102,6 +102,7 @@ short_steps() {
 
     # RTL
     step four-state make --no-print-directory four-state
+    step lane-spectrum make --no-print-directory lane-spectrum
     signoff_step function-lane signoff/skew_lane.toml --only lock,design,bench,coverage,mutants -j 3
 
     # FLOORPLAN AND SCAN TARGETS
@@ -129,7 +130,7 @@ short_steps &
 
 # SUMMARY
 order=(model model-bad-input function-lane function-top flow early-lane early-top
-    floorplan-lane floorplan-top floorplan-bad-input four-state scan-shift slvt-share
+    floorplan-lane floorplan-top floorplan-bad-input four-state lane-spectrum scan-shift slvt-share
     equivalence-lane equivalence-top clock-report flat-timing placement-legal loop-latency
     feed-points)
 

@@ -233,6 +233,23 @@ simulation. None changes a specified output, and each stays listed.
   waits for no unit. A write is acknowledged at the edge that writes it, so
   it is never issued twice. As far as we traced it, no output of the block
   changes, so we found no test at the ports that can catch it.
+- The sign-off's bench and its mutant runs build the lane with
+  ``BUTTERFLIES`` = 3 only, so the schedules for 1, 2 and 4 units are run by
+  ``make lane-spectrum`` alone. That check runs one lane on isolated blocks
+  captured from their first sample, with no loop errors, stops or resets,
+  and the top is not run with 1, 2 or 4 units. A probe on the R17 RTL made
+  1,300 one-line faults in those three schedules (each case label moved to
+  the next cycle, and the last field of each entry, unit 0's B operand,
+  raised by one modulo 64) and ran the check on each. It failed 1,143 of them. The
+  other 157 left every port of the lane the same in every ``clk_half``
+  cycle of the 64 blocks, and we found no input that can show them:
+
+  - 138 change the B operand of a unit whose mode reads only its A operand
+    and writes no B result (idle, ``SPLIT_SELF``, ``SPLIT_ZERO``,
+    ``TONE_SELF`` and ``SQUARE_A``).
+  - 19 move the last entry of an FFT or split pass into that pass's drain
+    cycles. Its results are written a cycle later, still before the next
+    pass reads them.
 - The ``spectrum`` run skipped a lane whose bank swapped during its reads and
   never bounded the swap count from above, so a bank that swapped after every
   block went unchecked. ``LANE_BANK`` was checked after ``rst_n`` only at
